@@ -23,6 +23,11 @@ export LLTX_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load
 # outright, so it must be given on the command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Free the HB delay cells for hold repair from the clock tree on. The
+# platform's *xp* pattern bars them, and without them the macros' write data
+# took three to five buffers a pin.
+HOLD_DONT_USE := *x1p*_ASAP7* *xp25_* *xp33_* *xp5_* *xp2_* *xp75_* INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* SDF* ICG* DFFHQx4_ASAP7*
+
 # Map logic to LVT alone, so that repair moves only critical cells to SLVT
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
@@ -31,7 +36,7 @@ STAGE := flow/stage.sh
 OPENROAD := openroad -no_splash -exit
 SDC := constraints/*.sdc
 
-.PHONY: all synth outline floorplan place cts route final gds ci-flow check-flow check-floorplan check-floorplan-bad clean-flow
+.PHONY: all synth outline floorplan place legal cts grt route final gds ci-flow check-flow check-floorplan check-floorplan-bad clean-flow
 
 all: final
 
@@ -63,22 +68,34 @@ place: floorplan
 	  '$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io && cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb && $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_3_place_gp' \
 	  $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/scan_lib.tcl
 
-# Repair, legalization and clock tree
-cts: place
-	@$(STAGE) cts $(RESULTS)/4_cts.odb \
-	  '$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts' \
-	  $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/detail_place_pre.tcl flow/cts_pre.tcl flow/cts_post.tcl $(SDC)
+# Repair and legalization
+legal: place
+	@$(STAGE) legal $(RESULTS)/3_place.odb \
+	  '$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc' \
+	  $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/detail_place_pre.tcl
 
-# Global and detailed routing
-route: cts
-	@$(STAGE) route $(RESULTS)/5_route.odb \
-	  '$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
+# Clock tree and the repair after it
+cts: legal
+	@$(STAGE) cts $(RESULTS)/4_cts.odb \
+	  '$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-4_1_cts do-4_cts' \
+	  $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/detail_place_pre.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/macro_clocks.tcl $(SDC)
+
+# Global routing and the repair after it
+grt: cts
+	@$(STAGE) grt $(RESULTS)/5_1_grt.odb \
+	  '$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_1_grt' \
 	  $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/route_pre.tcl
+
+# Detailed routing
+route: grt
+	@$(STAGE) route $(RESULTS)/5_route.odb \
+	  '$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
+	  $(RESULTS)/5_1_grt.odb flow/config.mk
 
 # Final database and GDS
 final: route
 	@$(STAGE) final $(RESULTS)/6_final.gds \
-	  '$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds' \
+	  '$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds' \
 	  $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/final_pre.tcl
 
 gds: final

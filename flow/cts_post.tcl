@@ -12,6 +12,9 @@ puts "Reconnected [llength $::macro_clock_pins] macro clock pins"
 # from the mean clock arrival at the port registers
 set ::clock_tree_built 1
 read_sdc $::env(LLTX_ROOT)/constraints/lltx_flow.sdc
+
+# Join the macro clock gates to the tree
+source $::env(LLTX_ROOT)/flow/macro_clocks.tcl
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners, and legalize the new cells
