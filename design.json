@@ -63,7 +63,8 @@
       "+test=full",
       "+test=reset",
       "+test=reset_sweep",
-      "+test=regs"
+      "+test=regs",
+      "+test=full_load,nak_next,few_free"
     ]
   },
   "spec": "doc/interface.rst",

@@ -60,13 +60,13 @@ A cover that rests on a sign-off run not yet made is marked open.
        the free count sits at 9 or 10, ``slot_ready`` never rises, and
        the link sends empty numbered flits for good.
      - high
-     - An empty flit is numbered only while more than N + 1 entries are
-       free, and otherwise goes as an idle flit that is not stored. The
-       latency bound is stated for that condition.
-     - Liveness in the pipeline Murphi model with the Ack delay at
-       depth - N + 1 flits, N = 0 and N scaled to 2 at depth 4; it fails
-       when every empty flit is numbered. Open: the ECO 2 testbench run
-       with Acks 70 flits late and N = 11 comes with that change.
+     - An empty flit is numbered only while at least R entries are free
+       (R is the larger of N and 2, the same count that ``slot_ready``
+       needs), and otherwise goes as an idle flit that is not stored.
+     - Liveness in the pipeline Murphi model with late Acks, N = 0 and
+       N = 3 at depth 4; it fails when every empty flit is numbered. Open:
+       the ECO 2 testbench run with Acks 70 flits late and N = 11 comes
+       with that change.
    * - R5
      - The core raises its acknowledge for a read of value V and ``rst_n``
        falls two cycles later. The read-data hold is cleared before the
@@ -109,6 +109,36 @@ A cover that rests on a sign-off run not yet made is marked open.
        limits add only 0.07 mW to every macro.
      - Open. Sign-off layout run, reading the macro power and the IR drop
        in its report.
+   * - R9
+     - Flits 0 to 78 are sent and none is freed, so only idle flits leave.
+       The receiver has accepted them all, finds the next idle flit
+       corrupted and sends a Nak of its next expected number, 79. That
+       number is outside the window, so the Nak is ignored, no entry is
+       ever freed and ``slot_ready`` stays low.
+     - high
+     - A Nak of the number after the window frees the whole window and
+       starts no replay. It is counted in neither replays nor nak_bad.
+     - Messages Murphi model, in which a corrupted flit makes the receiver
+       Nak its next number; it deadlocks when that Nak is ignored.
+       ``+test=full_load,nak_next,few_free``: the Nak at a full window, at
+       an empty window, during a replay, and with an Ack in the same
+       cycle. Passes, and fails on the RTL before the fix.
+   * - R10
+     - N = 0, an idle link and a long Ack round trip. Empty flits are
+       numbered down to one free entry and then go as idle flits. A slot
+       accepted at the edge that builds an idle flit's beat 0 waits for
+       the next flit and reaches the lanes 10 cycles after acceptance.
+     - high
+     - ``slot_ready`` needs two free entries (R in ECO 2), the count at
+       which empty flits are still numbered, so no accepted slot waits for
+       an idle flit and the latency bound needs no exception for few free
+       entries.
+     - Reference model stress with Ack round trips of 4 to 900 cycles:
+       2,241,822 slots over three seeds, worst 8 cycles, and 10 with the
+       old rule (``make model`` repeats 300,000 cycles of each).
+       ``+test=few_free`` with its latency check at every accepted
+       slot, which now runs in every test. Passes, and fails on the RTL
+       before the fix.
 
 The review also found that a flattened CRC-48 over a 64-byte beat is about
 12,000 two-input XORs and a flattened beat-3 FEC about 10,000.

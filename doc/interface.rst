@@ -279,12 +279,15 @@ cycle that the edge ends, and to 0 otherwise:
 * the slots in the queue and in the input register, counted as the edge
   leaves them, number at most 6 (this counts the group accepted at that
   edge and the slots taken into the beat built at that edge),
-* at least one replay entry is free.
+* at least two replay entries are free.
 
 The queue holds 10 slots.
 With this rule no accepted slot is ever lost, including when
 ``phy_ready`` or a SKP ordered set stops the pipeline.
 While the pipeline advances, no accepted slot waits more than one beat.
+With four 16-byte slots offered every cycle, ``phy_ready`` high, no SKP
+word and prompt Acks, every payload flit in steady state carries 14 slots,
+so only the split position is idle and 3.5 slots leave a cycle.
 
 
 Flit format
@@ -388,21 +391,23 @@ The split position takes the next slot only if it is a 12-byte slot.
 If the next slot is a 16-byte or reserved slot, the split position carries
 idle and that slot waits for position 8.
 
-Whether a flit is numbered is decided when its beat 0 is built.
-It is a payload flit if at least one replay entry is free and either a slot
-is waiting (in the queue or the input register) or more than N + 1 entries
-are free.
-N is the headroom, which is 0 in the base, so in the base an empty flit is
-numbered while at least two entries are free.
+Whether a flit is numbered is decided when its beat 0 is built, from the
+free entries in the cycle that the edge ends.
+It is a payload flit if at least two replay entries are free, or if one is
+free and a slot is waiting (in the queue or the input register).
 Otherwise the flit is an idle flit, and no slot is taken into any of its
 beats.
 A payload flit gets the next sequence number, which is 0 after a core reset
 and advances by 1 modulo 1024 with each payload flit, and one replay entry
 is allocated to it at that moment.
+
 Empty payload flits are numbered so that a slot that arrives just after a
 flit started still leaves in it.
-Limiting them to more than N + 1 free entries stops them from keeping the
-replay buffer full.
+They stop at one free entry, so that idle traffic cannot keep the replay
+buffer full.
+Because ``slot_ready`` needs the same two free entries, every flit whose
+beat 0 is built at an edge at which ``slot_ready`` is 1 is a payload flit,
+and a slot accepted at that edge never waits for an idle flit to pass.
 
 
 CRC and FEC
@@ -611,6 +616,9 @@ not yet freed, from the oldest to the newest in sequence order modulo 1024.
 A flit that is numbered but not yet fully written is not in the window.
 A sequence number N is in the window if it lies between the oldest and the
 newest, both included.
+The number after the window is the one that follows the newest flit in the
+window, or, with the window empty, the sequence number of the next flit to
+be fully written.
 
 .. list-table::
    :header-rows: 1
@@ -626,7 +634,14 @@ newest, both included.
      - Frees every entry before N, so the oldest becomes N, and starts a
        replay of N to the newest flit written when the replay starts.
        Counted in EVENTS.replays.
-     - Ignored, and counted in EVENTS.nak_bad
+     - If N is the number after the window, frees every entry in the
+       window, starts no replay and is not counted. Any other N is
+       ignored, and counted in EVENTS.nak_bad.
+
+The receiver sends a Nak of the number after the window when it finds an
+idle flit corrupted after accepting every numbered flit.
+With the buffer full only idle flits leave, and if that Nak were ignored
+no entry would be freed again.
 
 Replay stream
 -------------
@@ -659,7 +674,10 @@ A Nak in the window during a replay frees the entries before N and restarts
 the replay from N at the next flit boundary of the replay stream, so the
 flit being replayed is finished first.
 The end of the replay stays where it was fixed at the start.
-A Nak outside the window during a replay is ignored and counted.
+A Nak of the number after the window during a replay frees entries as an
+Ack of N - 1 would, and the replay still sends every flit that it set out
+to send.
+Any other Nak outside the window during a replay is ignored and counted.
 When an Ack and a Nak arrive in the same cycle, the Ack is applied first and
 the Nak is then judged against the window that remains.
 
@@ -814,11 +832,11 @@ A write of any data clears all three counters.
    * - 15:8
      - RO
      - 0
-     - nak_bad, Naks outside the window
+     - nak_bad, Naks outside the window other than the number after it
    * - 23:16
      - RO
      - 0
-     - replays, Naks accepted, including those that restart a replay
+     - replays, Naks that start or restart a replay
    * - 31:24
      - reserved
      - 0
@@ -876,10 +894,17 @@ Where requests meet
      - The Ack is applied first, and the Nak is judged against the window
        that remains. An Ack N and a Nak N together leave N outside the
        window, so the Nak is ignored and counted.
+   * - Ack N and Nak N + 1 in one cycle, N the newest flit
+     - The Ack frees the window, and the Nak names the number after it, so
+       it frees nothing more and is not counted.
+   * - Nak of the number after the window
+     - Frees the whole window and starts no replay. Counted in neither
+       EVENTS.replays nor EVENTS.nak_bad.
    * - Nak during a replay
      - In the window, it restarts the replay from N at the next flit
-       boundary of the replay stream, with the same end. Outside, it is
-       ignored and counted.
+       boundary of the replay stream, with the same end. A Nak of the
+       number after the window frees the window, and the replay goes on
+       unchanged. Any other is ignored and counted.
    * - Ack during a replay
      - Frees entries. The replay still sends every flit it set out to
        send.
@@ -916,9 +941,9 @@ Where requests meet
    * - SKP_INTERVAL written while counting
      - The next SKP word comes after 1 to the new interval flits, and then
        at the exact interval.
-   * - Free entries fall to N + 1 or fewer
-     - Empty flits go as idle flits. A flit with a waiting slot is still
-       numbered while an entry is free.
+   * - Fewer than two entries free
+     - ``slot_ready`` falls and empty flits go as idle flits. A flit with a
+       waiting slot is still numbered while an entry is free.
    * - Replay read and write of one SRAM pair
      - Never in one cycle. The first live write after a replay follows the
        last replay read.
@@ -941,9 +966,11 @@ ECO 2 is applied on top of ECO 1.
        12-byte slot then takes a 16-byte position like any other slot.
    * - ECO 2
      - MODE[7:4] becomes the RW headroom field N, reset 0.
-       ``slot_ready`` also needs at least N free entries, and empty flits
-       are numbered only while more than N + 1 entries are free. With N = 0
-       the behaviour is that of ECO 1.
+       With R the larger of N and 2, ``slot_ready`` needs at least R free
+       entries, and an empty flit is numbered only while at least R
+       entries are free. A flit with a waiting slot is still numbered
+       while one entry is free. With N up to 2 the behaviour is that of
+       ECO 1.
 
 
 Latency and throughput
@@ -959,8 +986,7 @@ Latency and throughput
    * - Latency, from the edge that accepts a slot to the edge that loads
        the last beat of its flit into the lane register
      - at most 9 cycles
-     - ``phy_ready`` high, no SKP word, no replay, and more than N + 1
-       entries free
+     - ``phy_ready`` high, no SKP word and no replay
    * - Lane rate
      - one flit every 4 cycles (64 bytes a cycle, 68 GB/s)
      - ``phy_ready`` high and no SKP word
@@ -977,6 +1003,7 @@ Latency and throughput
 
 The queue and ``slot_ready`` absorb groups of four that arrive faster than
 a flit carries them.
-The latency bound does not hold while 1 to N + 1 entries are free, when a
-slot can wait for an idle flit to pass, nor during a pause, SKP word or
-replay.
+The latency bound holds with any number of free entries, because
+``slot_ready`` needs two (R in ECO 2) and so no accepted slot waits for an
+idle flit.
+It does not hold across a pause, a SKP word or a replay.

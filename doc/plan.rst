@@ -104,6 +104,17 @@ the worst place, with no pause, SKP word or replay.
 A slot placed in beat b at edge 1 reaches the lanes at edge 7 - b.
 A slot that finds no free position in the next beat waits one beat, which
 gives edge 8 at worst, and the specification allows 9.
+A slot never waits for an idle flit to pass, because ``slot_ready`` needs
+two free entries and an empty flit is numbered while two are free, so the
+flit whose beat 0 is built at an edge that accepts a slot is always a
+payload flit.
+With ``slot_ready`` needing only one free entry, a slot accepted at the edge
+that builds beat 0 of an idle flit waits for the next flit and reaches the
+lanes at edge 10.
+Both rules read the free count of the cycle that the edge ends.
+Read after the edge, as the slot count is, an Ack at the edge that builds
+an idle beat 0 would raise ``slot_ready`` at once, and the slot accepted
+next would reach the lanes at edge 9, which uses up the spare edge.
 The spare edge is kept for a retiming stage on the west-to-east buses if
 placement calls for one.
 
@@ -193,18 +204,23 @@ The Ack and Nak rules and the replay pipeline are model-checked in Murphi
 (``make model``, about three minutes).
 The messages model has four entries, sequence numbers modulo 10 and twelve
 flits, so the numbers wrap, with up to two corrupted flits and one repeated
-Ack (837,205 states).
+Ack (868,748 states).
+A corrupted flit, idle or numbered, makes the receiver Nak its next
+expected number, and that Nak may take the place of an Ack that is due.
+A Nak that is neither in the window nor the number after it is an error in
+the model.
 The pipeline model has four entries in two pairs, sequence numbers modulo 8,
 a SKP every two flits, free ``phy_ready`` and Acks and Naks in any cycle
-(1,571,257 states).
+(697,913 states).
 Both check ownership (no entry freed before its Ack), data, order and
 deadlock, and the pipeline model also checks that no pair is read and
 written in one cycle, that replayed beats equal the stored ones, that at
 most one empty lane word precedes a replay, and the headroom liveness of
-the review (N scaled to 2 at depth 4).
+the review with late Acks at N = 0 (2,721 states) and N = 3 (849 states),
+the smallest ECO 2 setting that differs from the base.
 Every property was seen to fail once on a seeded fault.
 
-The models settled three rules of this specification.
+The models settled four rules of this specification.
 The replay ends at the newest flit written when it starts, because a flit
 that finishes writing after the Nak would otherwise go out once and leave
 the far end with a gap.
@@ -213,13 +229,52 @@ between the Nak and the flit boundary can move the oldest entry.
 The empty lane word at a replay start is at most one, because a stall or a
 SKP at the boundary lets the first replayed beat follow the held word
 directly.
+A Nak of the number after the window frees the window, because a receiver
+that has accepted every flit Naks its next expected number when an idle
+flit arrives corrupted.
+With that Nak ignored, the messages model reaches a state from which no
+entry is ever freed, and its liveness check fails.
 
-The models leave out the packer's compaction and queue accounting, the pin
-registers of Ack and Nak, and more than one outstanding restart Nak in the
-pipeline model.
+The Murphi models leave out the packer's compaction and queue accounting,
+the pin registers of Ack and Nak, and more than one outstanding restart Nak
+in the pipeline model.
+The messages model numbers no empty flits, so an ignored Nak also stalls it
+after the last payload flit and not only with the buffer full.
 Liveness is checked as "the goal stays reachable from every state", not
 under fairness, and "a replay ends" is checked only in the messages model,
 because the pipeline model's free-Ack run took more than five minutes.
+
+The reference model checks the latency rule cycle by cycle.
+It offers random groups of 16-byte and 12-byte slots against Ack round
+trips of 4 to 900 cycles, with no pause, SKP word or replay.
+The table gives its runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 14 22
+
+   * - ``slot_ready`` needs
+     - Cycles
+     - Slots checked
+     - Worst latency
+     - Cycles at 0 and 1 free
+   * - 2 free entries
+     - 6,000,000
+     - 2,241,822
+     - 8
+     - 0 and 1,305,347
+   * - 1 free entry (old rule)
+     - 2,000,000
+     - 770,759
+     - 10
+     - 301,016 and 165,074
+
+With two entries needed the free count never falls below one, because the
+slots accepted before it falls to one all fit in the flit that takes the
+second-to-last entry.
+``make model`` repeats a 300,000-cycle run of each.
+The model's self-check also offers four 16-byte slots every cycle and
+checks that every payload flit in steady state carries 14 slots.
 
 
 Clocks, resets and crossings
@@ -577,8 +632,9 @@ ECO provisions
 Both ECOs come after netlist freeze, with the outline, pins, macros, clock
 tree and power grid frozen and at most 300 cells each.
 ECO 1 makes the split slot always idle, which changes the pointer loop.
-ECO 2 adds the headroom field N in MODE[7:4] and drops ``slot_ready`` when
-fewer than N entries are free.
+ECO 2 adds the headroom field N in MODE[7:4].
+With R the larger of N and 2, ``slot_ready`` drops and empty flits go as
+idle flits when fewer than R entries are free.
 The base therefore keeps MODE[7:4] reserved, reading 0, and places spare
 gates and spare flops beside the pointer logic and the ready logic.
 The spare flops are clocked and on the scan chains, and are not

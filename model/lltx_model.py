@@ -251,6 +251,13 @@ class ReplayWindow:
         self.written += 1
         self.newest = seq
 
+    @property
+    def following(self):
+        """Number after the newest flit in the window, or the next flit to complete when it is empty."""
+        if self.allocated:
+            return (self.allocated[0] + self.written) % SEQ_MOD
+        return self.next_seq
+
     def _offset(self, seq):
         window = self.window
         if not window:
@@ -272,6 +279,13 @@ class ReplayWindow:
 
     def nak(self, seq):
         offset = self._offset(seq)
+
+        # The receiver sends this Nak after a corrupted idle flit. With a full
+        # buffer nothing else would free an entry, so it acts as an Ack of the window.
+        if offset is None and seq == self.following:
+            self._free_first(self.written)
+            return True
+
         if offset is None:
             self.nak_bad = min(self.nak_bad + 1, 255)
             return False
@@ -305,6 +319,167 @@ class ReplayWindow:
             self.replay = [(self.restart + i) % SEQ_MOD for i in range(count)]
             self.restart = None
         return self.replay.pop(0) if self.replay else None
+
+
+# Live pipeline, cycle by cycle
+
+BEAT_POSITIONS = ((0, 1, 2, 3), (4, 5, 6, SPLIT), (8, 9, 10, 11), (12, 13, 14))
+QUEUE_SLOTS = 10
+READY_LIMIT = 6
+READY_FREE = 2
+EMPTY_FREE = 2
+LANE_DELAY = 3
+LATENCY_LIMIT = 9
+
+
+class LivePipeline:
+    """Slot input, packer and entry count per edge, with phy_ready high and no SKP or replay."""
+
+    def __init__(self, headroom=0, depth=DEPTH):
+        self.window = ReplayWindow(depth)
+        self.ready_free = max(headroom, READY_FREE)
+        self.empty_free = max(headroom, EMPTY_FREE)
+        self.edge = 0
+        self.slot_ready = False
+        self.waiting = []
+        self.beat = 0
+        self.seq = None
+        self.flit_slots = []
+        self.loads = {}
+
+    def step(self, offer, ack=None):
+        """Clock one edge with the offered slot kinds and the Ack leaving the pin register.
+
+        Return (sequence number or None, slots as (accept edge, kind)) for a flit
+        whose beat 3 is loaded into the lane register at this edge, else None.
+        """
+        free = self.window.free
+
+        # Number the flit at beat 0
+        if self.beat == 0:
+            numbered = free >= 1 and (bool(self.waiting) or free >= self.empty_free)
+            self.seq = self.window.number() if numbered else None
+            self.flit_slots = []
+
+        # Fill this beat's positions from the oldest slots
+        if self.seq is not None:
+            for position in BEAT_POSITIONS[self.beat]:
+                if not self.waiting:
+                    break
+                if position == SPLIT and self.waiting[0][1] != KIND_12:
+                    continue
+                self.flit_slots.append(self.waiting.pop(0))
+        if self.beat == 3:
+            self.loads[self.edge + LANE_DELAY] = (self.seq, self.flit_slots)
+        self.beat = (self.beat + 1) % 4
+
+        # Judge the Ack before this edge's replay write
+        if ack is not None:
+            self.window.ack(ack)
+        loaded = self.loads.pop(self.edge, None)
+        if loaded is not None and loaded[0] is not None:
+            self.window.write_done(loaded[0])
+
+        # Accept the group and set ready
+        if self.slot_ready:
+            self.waiting.extend((self.edge, kind) for kind in offer)
+        if len(self.waiting) > QUEUE_SLOTS:
+            raise RuntimeError("edge %d: %d slots wait, the queue holds %d"
+                               % (self.edge, len(self.waiting), QUEUE_SLOTS))
+        self.slot_ready = len(self.waiting) <= READY_LIMIT and free >= self.ready_free
+        self.edge += 1
+        return loaded
+
+
+def full_load_check(cycles=2000, settle=100):
+    """Offer four 16-byte slots every cycle with prompt Acks; every payload flit must carry 14 slots."""
+    pipeline = LivePipeline()
+    acks = []
+    flits = 0
+    for edge in range(cycles):
+        ack = acks.pop(0)[1] if acks and acks[0][0] <= edge else None
+        loaded = pipeline.step([KIND_16] * 4, ack)
+        if loaded is None or loaded[0] is None:
+            continue
+        acks.append((edge + 12, loaded[0]))
+        if edge >= settle:
+            assert len(loaded[1]) == POSITIONS - 1, (edge, len(loaded[1]))
+            flits += 1
+    assert flits > (cycles - settle) // 4 - 2
+    print("model: %d flits carry 14 slots each" % flits)
+
+
+def latency_stress(cycles, seed, headroom=0):
+    """Check the slot latency bound under random offers and Ack round trips; return True if it holds."""
+    rng = random.Random(seed)
+    pipeline = LivePipeline(headroom)
+    print("model: latency stress, %d cycles, seed %d, headroom %d, ready needs %d free entries"
+          % (cycles, seed, headroom, pipeline.ready_free))
+
+    # Offer patterns and Ack round trips in cycles
+    offer_rates = (0.0, 0.01, 0.05, 0.2, 0.5, 1.0)
+    round_trips = ((4, 20), (20, 120), (120, 330), (330, 900))
+
+    acks = []
+    ack_pin = None
+    last_due = 0
+    phase_end = 0
+    worst = 0
+    worst_edge = None
+    checked = 0
+    over = 0
+    free_cycles = [0] * (pipeline.window.depth + 1)
+    accepted_low = [0, 0, 0]
+    for edge in range(cycles):
+        if edge >= phase_end:
+            phase_end = edge + rng.randrange(200, 3000)
+            rate = rng.choice(offer_rates)
+            group = rng.choice((1, 2, 4))
+            round_trip = rng.choice(round_trips)
+            twelve = rng.choice((0.0, 0.3))
+
+        offer = []
+        if rng.random() < rate:
+            offer = [KIND_12 if rng.random() < twelve else KIND_16 for _ in range(rng.randint(1, group))]
+
+        # Register the Ack at the pin, coalescing every flit now due
+        ack = ack_pin
+        ack_pin = None
+        while acks and acks[0][0] <= edge:
+            ack_pin = acks.pop(0)[1]
+
+        free = pipeline.window.free
+        free_cycles[free] += 1
+        if pipeline.slot_ready and offer and free < len(accepted_low):
+            accepted_low[free] += 1
+        loaded = pipeline.step(offer, ack)
+        if (edge + 1) % 100000 == 0:
+            print("model: %d cycles, %d slots, worst latency %d" % (edge + 1, checked, worst))
+        if loaded is None:
+            continue
+        seq, slots = loaded
+        if seq is not None:
+            last_due = max(last_due, edge + rng.randint(*round_trip))
+            acks.append((last_due, seq))
+        for accept_edge, _ in slots:
+            latency = edge - accept_edge
+            checked += 1
+            if latency > LATENCY_LIMIT:
+                over += 1
+                if over == 1:
+                    print("model: slot accepted at edge %d reaches the lanes after %d cycles" % (accept_edge, latency))
+            if latency > worst:
+                worst = latency
+                worst_edge = accept_edge
+
+    print("model: cycles with 0, 1 and 2 free entries: %d, %d, %d" % tuple(free_cycles[:3]))
+    print("model: groups accepted with 0, 1 and 2 free entries: %d, %d, %d" % tuple(accepted_low))
+    print("model: %d slots checked, worst latency %d cycles (slot accepted at edge %s), %d over %d"
+          % (checked, worst, worst_edge, over, LATENCY_LIMIT))
+    if checked == 0:
+        print("model: latency stress checked no slot")
+        return False
+    return over == 0
 
 
 # Self-check
@@ -396,6 +571,34 @@ def self_check():
     assert window.next_replay_flit() == 0
     assert window.nak(2) and window.restart == 2 and window.window == [2]
     assert window.next_replay_flit() == 2 and window.next_replay_flit() is None
+
+    print("model: Nak of the number after the window")
+    window = ReplayWindow(depth=4)
+    for _ in range(4):
+        window.write_done(window.number())
+    assert not window.nak(5) and window.nak_bad == 1
+    assert window.nak(4) and window.free == 4 and window.window == []
+    assert not window.replaying and window.replays == 0 and window.nak_bad == 1
+    assert window.nak(4) and window.nak_bad == 1
+    late = window.number()
+    assert window.nak(4) and window.free == 3
+    window.write_done(late)
+    window.cycle(ack=4, nak=4)
+    assert window.nak_bad == 2 and window.window == []
+    window.write_done(window.number())
+    window.cycle(ack=5, nak=6)
+    assert window.nak_bad == 2 and window.replays == 0 and window.free == 4
+    window = ReplayWindow(depth=4)
+    for _ in range(3):
+        window.write_done(window.number())
+    assert window.nak(1)
+    window.begin_replay()
+    assert window.nak(3) and window.window == [] and window.replays == 1
+    assert window.next_replay_flit() == 1 and window.next_replay_flit() == 2
+    assert window.next_replay_flit() is None
+
+    print("model: live pipeline at full load")
+    full_load_check()
     print("model: self-check passed")
 
 
@@ -515,11 +718,17 @@ def main():
     parser.add_argument("--check", action="store_true", help="run the model's self-check")
     parser.add_argument("--vectors", metavar="FOLDER", help="write test vectors into FOLDER")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--latency", metavar="CYCLES", type=int,
+                        help="run the slot latency stress for CYCLES cycles")
+    parser.add_argument("--headroom", type=int, default=0, help="headroom N for the latency stress")
     args = parser.parse_args()
-    if not (args.check or args.vectors):
+    if not (args.check or args.vectors or args.latency):
         args.check = True
     if args.check:
         self_check()
+    if args.latency and not latency_stress(args.latency, args.seed, args.headroom):
+        print("model: latency stress FAILED")
+        return 1
     if args.vectors:
         write_vectors(args.vectors, args.seed)
     return 0

@@ -64,12 +64,18 @@ module replay_buffer #(
   logic [9:0] nak_offset;
   logic       ack_accept;
   logic       nak_accept;
+  logic       nak_next;
 
   assign window_count = write_seq - oldest_seq;
   assign ack_offset = ack_seq_q - oldest_seq;
   assign nak_offset = nak_seq_q - oldest_seq;
   assign ack_accept = ack_valid_q & (ack_offset < window_count);
   assign nak_accept = nak_valid_q & (nak_offset < window_count) & (~ack_accept | (nak_offset > ack_offset));
+
+  // A Nak of the number after the newest flit acknowledges the whole window
+  // and replays nothing. The receiver sends it after a corrupted idle flit,
+  // and with a full buffer nothing else would free an entry.
+  assign nak_next = nak_valid_q & (nak_offset == window_count);
 
   // Locate the Nak'd entry behind the write entry
   logic [6:0] nak_back;
@@ -86,11 +92,11 @@ module replay_buffer #(
   logic [6:0] free_after_nak;
   logic [6:0] free_selected;
 
-  assign oldest_seq_next = nak_accept ? nak_seq_q : (ack_accept ? ack_seq_q + 10'd1 : oldest_seq);
+  assign oldest_seq_next = (nak_accept | nak_next) ? nak_seq_q : (ack_accept ? ack_seq_q + 10'd1 : oldest_seq);
   assign free_keep = DEPTH_COUNT - (next_seq[6:0] - oldest_seq[6:0]);
   assign free_after_ack = DEPTH_COUNT - (next_seq[6:0] - ack_seq_q[6:0] - 7'd1);
   assign free_after_nak = DEPTH_COUNT - (next_seq[6:0] - nak_seq_q[6:0]);
-  assign free_selected = nak_accept ? free_after_nak : (ack_accept ? free_after_ack : free_keep);
+  assign free_selected = (nak_accept | nak_next) ? free_after_nak : (ack_accept ? free_after_ack : free_keep);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -256,7 +262,7 @@ module replay_buffer #(
       replay_start <= 1'b0;
     end else begin
       ack_bad <= ack_valid_q & ~ack_accept;
-      nak_bad <= nak_valid_q & ~nak_accept;
+      nak_bad <= nak_valid_q & ~nak_accept & ~nak_next;
       replay_start <= nak_accept;
     end
   end

@@ -276,9 +276,12 @@ module slot_input (
     end
   end
 
+  // Keep two entries free for a ready edge, so that the flit whose beat 0
+  // follows an accepted slot is always numbered and the slot never waits
+  // behind an idle flit
   assign ready_next = slot_enable
                     & ~replay_active
-                    & (free_entries != 7'd0)
+                    & (free_entries >= 7'd2)
                     & (free_entries >= {3'b0, headroom})
                     & ready_room;
 

@@ -186,6 +186,7 @@ module lltx_tb;
   localparam int GEN_FULL16 = 1;
   localparam int GEN_RANDOM = 2;
   localparam int GEN_ALL12 = 3;
+  localparam int GEN_SINGLE = 4;
 
   localparam int PR_HIGH = 0;
   localparam int PR_PATTERN = 1;
@@ -193,12 +194,14 @@ module lltx_tb;
 
   localparam int ACK_OFF = 0;
   localparam int ACK_PROMPT = 1;
+  localparam int ACK_ROUND_TRIP = 2;
 
   localparam int SEL_RAW = 0;
   localparam int SEL_NEWEST = 1;
   localparam int SEL_OLDEST = 2;
   localparam int SEL_STALE = 3;
   localparam int SEL_FUTURE = 4;
+  localparam int SEL_NEXT = 5;
 
   localparam int RP_IDLE = 0;
   localparam int RP_WAIT = 1;
@@ -211,6 +214,7 @@ module lltx_tb;
   localparam int LOAD_EMPTY = 4;
 
   localparam logic [31:0] ID_VALUE = 32'h4C4C_5458;
+  localparam int LATENCY_LIMIT = 9;
 
   // Design ports
   logic clk = 1'b0;
@@ -353,6 +357,7 @@ module lltx_tb;
   int ack_mode = ACK_PROMPT;
   int ack_delay = 6;
   int ack_gap = 4;
+  bit ack_align = 1'b0;
   int last_ack_pin = 0;
   int rst_assert_left = 12;
   int rst_release_edge = 0;
@@ -372,6 +377,15 @@ module lltx_tb;
   } slot_t;
 
   slot_t waiting [$];
+  int single_left = 0;
+  int single_phase = -1;
+  int single_percent = 0;
+  bit offer_single = 1'b0;
+  int offer_phase = 0;
+  int offer_free = 0;
+  int single_accepted [4];
+  int single_refused [4];
+  int accepted_by_free [5];
   logic [3:0] offer_valid = '0;
   logic [7:0] offer_kind = '0;
   logic [511:0] offer_data = '0;
@@ -438,6 +452,9 @@ module lltx_tb;
   int skp_count = 0;
   bit skp_due = 1'b0;
   bit skp_maybe = 1'b0;
+  bit skp_open = 1'b0;
+  bit skp_written = 1'b0;
+  int skp_since_write = 0;
 
   // Lanes
   bit prev_lane_valid = 1'b0;
@@ -460,6 +477,21 @@ module lltx_tb;
   int meas_start = 0;
   int meas_end = 0;
   int meas_full = 0;
+  int last_disturb = 0;
+  int free_low_seen = DEPTH;
+
+  // Slots counted from the lanes
+  flit_t lane_flit = '0;
+  bit lane_count_on = 1'b0;
+  int lane_payload_flits = 0;
+  int lane_idle_flits = 0;
+  int lane_slots = 0;
+  int lane_slots_low = 15;
+  int lane_slots_high = 0;
+  int lane_slots_floor = 0;
+  logic [31:0] lane_tag_next = '0;
+  int lane_first_edge = 0;
+  int lane_last_edge = 0;
   realtime meas_start_time = 0;
   realtime meas_end_time = 0;
 
@@ -555,6 +587,7 @@ module lltx_tb;
     skp_count = 0;
     skp_due = 1'b0;
     skp_maybe = 1'b0;
+    skp_open = 1'b0;
     ev_ack_bad = 0;
     ev_nak_bad = 0;
     ev_replays = 0;
@@ -568,6 +601,7 @@ module lltx_tb;
     command_pending = 1'b0;
     fence_armed = 1'b0;
     last_load_kind = LOAD_NONE;
+    last_disturb = n;
   endtask
 
   // Lane register: one load per edge with the registered phy_ready high
@@ -580,6 +614,7 @@ module lltx_tb;
           ((lane_valid || lane_skp) && lane_data !== prev_lane_data))
         fail("lane word changed although phy_ready was low at the previous edge");
       stall_seen = 1'b1;
+      last_disturb = n;
       return;
     end
     if (lane_valid && lane_skp)
@@ -593,8 +628,11 @@ module lltx_tb;
         skp_due = 1'b0;
         skp_maybe = 1'b0;
         skp_count = 0;
+        if (skp_written)
+          skp_open = 1'b0;
         skp_words++;
         stall_seen = 1'b1;
+        last_disturb = n;
         last_load_kind = LOAD_SKP;
         last_load_edge = n;
         return;
@@ -612,9 +650,12 @@ module lltx_tb;
         fail("lane_valid before the first beat could reach the lanes after reset");
       adv = 1'b1;
       last_load_kind = LOAD_EMPTY;
+      last_disturb = n;
       return;
     end
 
+    if (rp_state != RP_IDLE)
+      last_disturb = n;
     if (rp_state == RP_RUN) begin
       replay_load(n, adv);
       return;
@@ -657,8 +698,45 @@ module lltx_tb;
     last_load_kind = LOAD_LIVE;
     last_load_beat = beat;
     last_load_edge = n;
-    if (beat == 3)
+    lane_flit[512*beat +: 512] = seen;
+    if (beat == 3) begin
       live_flit_done(n, fi);
+      lane_flit_done(n);
+    end
+  endtask
+
+  // Count the slots of a flit as read from the lanes, and check their order by tag
+  task automatic lane_flit_done(input int n);
+    logic [31:0] tag;
+    int count;
+    if (!lane_count_on)
+      return;
+    if (lane_flit[11:10] != 2'b01) begin
+      lane_idle_flits++;
+      return;
+    end
+    count = 0;
+    for (int p = 0; p <= 14; p++) begin
+      tag = read_position(lane_flit, p)[31:0];
+      if (tag == 32'h0)
+        continue;
+      if (lane_tag_next != 32'h0 && tag != lane_tag_next)
+        fail($sformatf("flit %0d position %0d carries slot %0d, expected slot %0d", lane_flit[9:0], p, tag,
+                       lane_tag_next));
+      lane_tag_next = tag + 1;
+      count++;
+    end
+    if (lane_payload_flits == 0)
+      lane_first_edge = n;
+    lane_last_edge = n;
+    lane_payload_flits++;
+    if (count < lane_slots_floor)
+      fail($sformatf("payload flit %0d carries %0d slots, expected %0d", lane_flit[9:0], count, lane_slots_floor));
+    lane_slots += count;
+    if (count < lane_slots_low)
+      lane_slots_low = count;
+    if (count > lane_slots_high)
+      lane_slots_high = count;
   endtask
 
   task automatic live_flit_done(input int n, input int fi);
@@ -679,6 +757,9 @@ module lltx_tb;
       latency = n - mf_first_accept[fi];
       if (latency > max_latency)
         max_latency = latency;
+      if (latency > LATENCY_LIMIT && mf_first_accept[fi] > last_disturb)
+        fail($sformatf("slot accepted at edge %0d reached the lanes in flit %0d at edge %0d, %0d cycles, limit %0d",
+                       mf_first_accept[fi], mf_seq[fi], n, latency, LATENCY_LIMIT));
     end
     live_flits++;
 
@@ -702,6 +783,17 @@ module lltx_tb;
     bit due_a;
     bit due_b;
     skp_count++;
+
+    // After a write the first SKP word may follow any flit, and must come by the new interval
+    if (skp_open) begin
+      skp_since_write++;
+      skp_maybe = 1'b1;
+      if (skp_written && skp_a != 0 && skp_since_write >= int'(skp_a)) begin
+        skp_due = 1'b1;
+        skp_count = 0;
+      end
+      return;
+    end
     due_a = skp_a != 0 && skp_count >= int'(skp_a);
     due_b = skp_b != 0 && skp_count >= int'(skp_b);
     if (due_a && due_b) begin
@@ -913,21 +1005,15 @@ module lltx_tb;
 
   task automatic ready_check(input int n);
     int expected;
-    int free_a;
-    int free_b;
-    int free_c;
-    int free_d;
     int free_min;
     int free_max;
     int free_term;
     int enable_term;
-    free_a = free_entries(oldest_at[(n - 4) & HMASK], nseq_at[(n - 1) & HMASK]);
-    free_b = free_entries(oldest_at[(n - 4) & HMASK], next_seq);
-    free_c = free_entries(oldest_at[(n - 1) & HMASK], nseq_at[(n - 1) & HMASK]);
-    free_d = free_entries(oldest_at[(n - 1) & HMASK], next_seq);
-    free_min = free_a < free_b ? free_a : free_b;
-    free_max = free_c > free_d ? free_c : free_d;
-    free_term = free_min >= 1 ? 1 : (free_max == 0 ? 0 : 2);
+
+    // Count free entries in the cycle that the edge ends, before a flit numbered at this edge takes one
+    free_min = free_entries(oldest_at[(n - 4) & HMASK], nseq_at[(n - 1) & HMASK]);
+    free_max = free_entries(oldest_at[(n - 1) & HMASK], nseq_at[(n - 1) & HMASK]);
+    free_term = free_min >= 2 ? 1 : (free_max <= 1 ? 0 : 2);
     if (mode_a[0] != mode_b[0])
       enable_term = 2;
     else
@@ -981,6 +1067,11 @@ module lltx_tb;
           offer_valid[i] = 1'b1;
           kind = 2'b01;
         end
+        GEN_SINGLE: begin
+          offer_valid[i] = i == 0 && ((single_left > 0 && (single_phase < 0 || build_beat == single_phase)) ||
+                                      ($urandom % 100) < single_percent);
+          kind = 2'b00;
+        end
         GEN_RANDOM: begin
           offer_valid[i] = ($urandom % 100) < gen_percent;
           draw = $urandom % 100;
@@ -1003,6 +1094,15 @@ module lltx_tb;
         data = slot_pattern(offer_tag[i]);
         offer_data[128*i +: 128] = data;
       end
+    end
+
+    // Note the beat phase and free count of a single offer
+    offer_single = gen_mode == GEN_SINGLE && offer_valid != 4'b0000;
+    if (offer_single) begin
+      if (single_left > 0)
+        single_left--;
+      offer_phase = build_beat;
+      offer_free = free_entries(oldest, next_seq);
     end
   endtask
 
@@ -1069,6 +1169,11 @@ module lltx_tb;
       end else begin
         fail("bench: second Nak before the replay started");
       end
+    end else if (seq == written_next) begin
+      // Nak of the next flit frees the whole window and starts no replay
+      oldest = seq;
+      if (seq_gap(acked_next, oldest) <= DEPTH)
+        acked_next = oldest;
     end else begin
       if (ev_nak_bad < 255)
         ev_nak_bad++;
@@ -1081,12 +1186,26 @@ module lltx_tb;
       SEL_OLDEST: return oldest + 10'(arg);
       SEL_STALE: return oldest - 1'b1 - 10'(arg);
       SEL_FUTURE: return written_next + 10'd2 + 10'(arg);
+      SEL_NEXT: return written_next + 10'(arg);
       default: return 10'(arg);
     endcase
   endfunction
 
+  // No numbered flit can be fully written before the block judges a request driven now
+  function automatic bit next_settled();
+    if (next_seq == written_next)
+      return 1'b1;
+    return rp_state == RP_RUN && !rp_restart && seq_gap(rp_start, rp_seq) < rp_min_off;
+  endfunction
+
   function automatic bit ambiguous(input logic [9:0] seq);
-    return seq == written_next || seq == written_next + 1'b1;
+    return (seq == written_next || seq == written_next + 1'b1) && !next_settled();
+  endfunction
+
+  // The pipeline builds a beat at every edge from now on
+  function automatic bit steady(input int n);
+    return pr_mode == PR_HIGH && !pr_hold_low && pr_low_left == 0 && fence_left == 0 && pr_at[n & HMASK] &&
+           skp_a == 0 && skp_b == 0 && rp_state == RP_IDLE && rst_assert_left == 0 && !reset_edge(n + 1);
   endfunction
 
   task automatic drive_acknak(input int n);
@@ -1139,6 +1258,16 @@ module lltx_tb;
         end
       end
     end
+
+    // Queue an Ack of every flit written at least ack_delay edges ago
+    if (!command_pending && ack_mode == ACK_ROUND_TRIP && rp_state == RP_IDLE && n - last_ack_pin >= ack_gap &&
+        in_window(oldest) && n - stored_edge[oldest] >= ack_delay) begin
+      target = oldest;
+      while (in_window(target + 1'b1) && n - stored_edge[target + 1'b1] >= ack_delay)
+        target = target + 1'b1;
+      command = '{ack: 1'b1, ack_sel: SEL_RAW, ack_arg: int'(target), nak: 1'b0, nak_sel: SEL_RAW, nak_arg: 0};
+      command_pending = 1'b1;
+    end
     if (!command_pending)
       return;
 
@@ -1148,13 +1277,21 @@ module lltx_tb;
       fail($sformatf("bench: Ack %0d is too close to the newest flit", ack_value));
     if (command.nak && ambiguous(nak_value))
       fail($sformatf("bench: Nak %0d is too close to the newest flit", nak_value));
-    changes = (command.ack && in_window(ack_value)) || (command.nak && in_window(nak_value));
+    changes = (command.ack && in_window(ack_value)) || (command.nak && in_window(nak_value)) ||
+              (command.nak && nak_value == written_next && oldest != written_next);
 
     // Stop the pipeline around an Ack that can change a numbering decision
-    if (changes && !fence_armed && free_entries(oldest_at[(n - 3) & HMASK], next_seq) < 5) begin
-      fence_left = 6;
-      fence_armed = 1'b1;
-      return;
+    if (changes && free_entries(oldest_at[(n - 3) & HMASK], next_seq) < 5) begin
+      // With ack_align the request instead waits for an edge that builds beat 3 or beat 0, so that
+      // every numbering decision falls on one side of the Ack latency that the bench allows.
+      if (ack_align && steady(n)) begin
+        if (build_beat == 1 || build_beat == 2)
+          return;
+      end else if (!fence_armed) begin
+        fence_left = 6;
+        fence_armed = 1'b1;
+        return;
+      end
     end
     fence_armed = 1'b0;
     if (command.ack) begin
@@ -1199,7 +1336,16 @@ module lltx_tb;
     phy_ready = next_phy_ready(n + 1);
     pr_at[(n + 1) & HMASK] = phy_ready;
 
-    if (took || offer_valid == 4'b0000)
+    // Count single offers, which are withdrawn when not taken
+    if (offer_single) begin
+      if (took) begin
+        single_accepted[offer_phase]++;
+        accepted_by_free[offer_free > 4 ? 4 : offer_free]++;
+      end else begin
+        single_refused[offer_phase]++;
+      end
+    end
+    if (took || offer_valid == 4'b0000 || gen_mode == GEN_SINGLE)
       new_group();
     slot_valid = offer_valid;
     slot_kind = offer_kind;
@@ -1229,6 +1375,8 @@ module lltx_tb;
                          pr_at[(n - 1) & HMASK], last_load_kind, last_load_beat, adv, build_beat, offer_valid,
                          slot_ready, waiting.size(), free_entries(oldest, next_seq), next_seq));
         ready_check(n);
+        if (free_entries(oldest, next_seq) < free_low_seen)
+          free_low_seen = free_entries(oldest, next_seq);
       end
       record_history(n);
       if (n > cycle_limit)
@@ -1348,7 +1496,11 @@ module lltx_tb;
   task automatic write_opened(input logic [3:0] addr, input logic [31:0] wdata);
     case (addr)
       4'd1: mode_b = {31'h0, wdata[0]};
-      4'd2: skp_b = {16'h0, wdata[15:0]};
+      4'd2: begin
+        skp_b = {16'h0, wdata[15:0]};
+        skp_open = 1'b1;
+        skp_written = 1'b0;
+      end
       4'd4: events_clear_open = 1'b1;
       default: ;
     endcase
@@ -1366,7 +1518,12 @@ module lltx_tb;
       return;
     case (addr)
       4'd1: mode_a = mode_b;
-      4'd2: skp_a = skp_b;
+      4'd2: begin
+        skp_a = skp_b;
+        skp_written = 1'b1;
+        skp_since_write = 0;
+        skp_open = skp_a != 0;
+      end
       4'd4: begin
         ev_ack_bad = 0;
         ev_nak_bad = 0;
@@ -1948,6 +2105,275 @@ module lltx_tb;
     end
   endtask
 
+  // Helpers for the tests of a nearly full replay buffer
+  task automatic wait_idle_flits(input int count);
+    int start;
+    int waited;
+    start = idle_flits;
+    waited = 0;
+    while (idle_flits < start + count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000)
+        fail($sformatf("fewer than %0d idle flits in 3000 cycles", count));
+    end
+  endtask
+
+  task automatic wait_settled();
+    int waited;
+    waited = 0;
+    while (next_seq != written_next || command_pending) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200)
+        fail("numbered flits still in the pipeline after 200 cycles");
+    end
+  endtask
+
+  task automatic wait_ready(input int limit, input string cause);
+    int waited;
+    waited = 0;
+    while (slot_ready !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("slot_ready still low %0d cycles after %s", limit, cause));
+    end
+  endtask
+
+  // Check the STATUS free count against a window from first, with no Ack in flight
+  task automatic expect_window_from(input logic [9:0] first, output int free);
+    logic [31:0] rdata;
+    reg_read(4'd3, rdata);
+    free = int'(rdata[6:0]);
+    if (free != free_entries(first, rdata[18:9]))
+      fail($sformatf("STATUS shows %0d free entries and next sequence number %0d, expected %0d for a window from %0d",
+                     free, rdata[18:9], free_entries(first, rdata[18:9]), first));
+  endtask
+
+  // Nak of the flit after the newest: frees the window and starts no replay
+  task automatic test_nak_next();
+    logic [9:0] next;
+    int free;
+    int replays_before;
+    int replayed_before;
+    int accepted_before;
+
+    note("Acks withheld until the replay buffer is full and idle flits go");
+    ack_mode = ACK_OFF;
+    gen_mode = GEN_RANDOM;
+    gen_percent = 30;
+    gen_percent12 = 20;
+    wait_idle_flits(4);
+    wait_settled();
+    next = written_next;
+    expect_window_from(oldest, free);
+    if (free > 1 || slot_ready !== 1'b0)
+      fail($sformatf("buffer full with %0d free entries and slot_ready %0b", free, slot_ready));
+    note($sformatf("buffer full: flits %0d to %0d held, %0d free, next sequence number %0d", oldest, next - 1'b1,
+                   free, next));
+    reg_write(4'd4, 32'h0);
+    replays_before = replays_seen;
+    replayed_before = replayed_flits;
+
+    note($sformatf("Nak %0d, one past the next flit, is ignored and counted", next + 1'b1));
+    send_nak(SEL_NEXT, 1);
+    cycles(20);
+    if (slot_ready !== 1'b0)
+      fail("slot_ready rose after a Nak outside the window");
+    expect_window_from(oldest, free);
+    reg_expect(4'd4, 32'h0000_0100);
+
+    note($sformatf("Nak %0d, the next flit, frees every entry with no replay, and again on the empty window", next));
+    accepted_before = accepted_slots;
+    send_nak(SEL_NEXT, 0);
+    send_nak(SEL_NEXT, 0);
+    wait_ready(12, "a Nak of the next flit");
+    expect_window_from(next, free);
+    reg_expect(4'd4, 32'h0000_0100);
+    cycles(40);
+    if (replays_seen != replays_before || replayed_flits != replayed_before)
+      fail("a Nak of the next flit started a replay");
+    if (seq_gap(next, written_next) < 4 || accepted_slots == accepted_before)
+      fail("payload flits did not resume after a Nak of the next flit");
+    note($sformatf("flits %0d to %0d sent since, %0d slots accepted", next, written_next - 1'b1,
+                   accepted_slots - accepted_before));
+
+    note("buffer full again, then an Ack of the newest and a Nak of the next flit in one cycle");
+    wait_idle_flits(4);
+    wait_settled();
+    next = written_next;
+    send('{ack: 1'b1, ack_sel: SEL_NEWEST, ack_arg: 0, nak: 1'b1, nak_sel: SEL_NEXT, nak_arg: 0});
+    wait_ready(12, "an Ack of the newest and a Nak of the next flit");
+    expect_window_from(next, free);
+    reg_expect(4'd4, 32'h0000_0100);
+    if (replays_seen != replays_before || replayed_flits != replayed_before)
+      fail("a Nak of the next flit on an empty window started a replay");
+
+    note("Nak of the next flit during a replay");
+    wait_window(10);
+    send_nak(SEL_NEWEST, 5);
+    wait_replay_run(1);
+    next = written_next;
+    send_nak(SEL_NEXT, 0);
+    wait_replay_done();
+    if (replays_seen != replays_before + 1 || replayed_flits < replayed_before + 6)
+      fail($sformatf("%0d replays of %0d flits, expected one of at least 6", replays_seen - replays_before,
+                     replayed_flits - replayed_before));
+    expect_window_from(next, free);
+    reg_expect(4'd4, 32'h0001_0100);
+    gen_mode = GEN_OFF;
+  endtask
+
+  // Few free entries: idle flits go, and every accepted slot keeps the latency bound
+  task automatic test_few_free();
+    int free;
+    int accepted_before;
+    int waited;
+    int latency_before;
+
+    note("idle link, Acks withheld until one entry is free");
+    gen_mode = GEN_OFF;
+    ack_mode = ACK_OFF;
+    ack_align = 1'b1;
+    wait_idle_flits(4);
+    expect_window_from(oldest, free);
+    if (free != 1)
+      fail($sformatf("%0d entries free on an idle link with Acks withheld, expected 1", free));
+    free_low_seen = free;
+    latency_before = max_latency;
+    max_latency = 0;
+    for (int i = 0; i < 4; i++) begin
+      single_accepted[i] = 0;
+      single_refused[i] = 0;
+    end
+    for (int i = 0; i < 5; i++)
+      accepted_by_free[i] = 0;
+
+    note("a single slot offered at each beat phase with one entry free");
+    gen_mode = GEN_SINGLE;
+    accepted_before = accepted_slots;
+    for (int phase = 0; phase < 4; phase++) begin
+      single_phase = phase;
+      single_left = 1;
+      cycles(6);
+    end
+    if (accepted_slots != accepted_before)
+      fail("a slot was accepted with one entry free");
+
+    note("Acks of one and two entries, each followed by a single slot at every beat phase");
+    for (int freed = 1; freed <= 2; freed++)
+      for (int phase = 0; phase < 4; phase++)
+        for (int lag = 0; lag < 4; lag++) begin
+          waited = 0;
+          while (delivered_slots != accepted_slots || free_entries(oldest, next_seq) > 1 || single_left > 0) begin
+            @(posedge clk);
+            waited++;
+            if (waited > 300)
+              fail("the free count did not return to one");
+          end
+          send_ack(SEL_OLDEST, freed - 1);
+          cycles(lag);
+          single_phase = phase;
+          single_left = 1;
+          cycles(6);
+        end
+
+    note("Acks 400 cycles (100 flits) after each flit, single slots on random edges");
+    ack_mode = ACK_ROUND_TRIP;
+    ack_delay = 400;
+    ack_gap = 4;
+    single_phase = -1;
+    single_percent = 12;
+    cycles(1200);
+    note("the same with Acks gathered every 12 cycles");
+    ack_gap = 12;
+    cycles(800);
+    note("groups of four slots for three cycles at a time");
+    for (int i = 0; i < 6; i++) begin
+      gen_mode = GEN_FULL16;
+      cycles(3 + i % 2);
+      gen_mode = GEN_SINGLE;
+      cycles(60);
+    end
+
+    gen_mode = GEN_OFF;
+    single_percent = 0;
+    note($sformatf("single slots accepted at beats 0 to 3: %0d %0d %0d %0d, refused: %0d %0d %0d %0d",
+                   single_accepted[0], single_accepted[1], single_accepted[2], single_accepted[3],
+                   single_refused[0], single_refused[1], single_refused[2], single_refused[3]));
+    note($sformatf("accepted with 0, 1, 2, 3, 4 or more entries free: %0d %0d %0d %0d %0d; lowest free count %0d",
+                   accepted_by_free[0], accepted_by_free[1], accepted_by_free[2], accepted_by_free[3],
+                   accepted_by_free[4], free_low_seen));
+    note($sformatf("largest latency %0d cycles", max_latency));
+    if (latency_before > max_latency)
+      max_latency = latency_before;
+    for (int phase = 0; phase < 4; phase++)
+      if (single_accepted[phase] == 0 || single_refused[phase] == 0)
+        fail($sformatf("beat phase %0d has %0d accepted and %0d refused single slots, expected some of each", phase,
+                       single_accepted[phase], single_refused[phase]));
+    ack_mode = ACK_PROMPT;
+    ack_delay = 6;
+    ack_gap = 4;
+    ack_align = 1'b0;
+  endtask
+
+  // Full load: every payload flit carries 14 sixteen-byte slots
+  task automatic test_full_load();
+    int skp_before;
+    int first_flit;
+    int waited;
+    real flit_cycles;
+    real flit_slots;
+
+    note("16-byte slots four a cycle, phy_ready high, prompt Acks, SKP every 256 flits");
+    ack_mode = ACK_PROMPT;
+    ack_delay = 4;
+    ack_gap = 4;
+    reg_write(4'd2, 32'd256);
+    gen_mode = GEN_FULL16;
+    skp_before = skp_words;
+    waited = 0;
+    while (skp_words == skp_before) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 1500)
+        fail("no SKP word within 256 flits");
+    end
+
+    // Measure 200 flits from the tenth after the SKP word, well before the next
+    first_flit = live_flits + 10;
+    while (live_flits < first_flit)
+      @(posedge clk);
+    lane_payload_flits = 0;
+    lane_idle_flits = 0;
+    lane_slots = 0;
+    lane_slots_low = 15;
+    lane_slots_high = 0;
+    lane_tag_next = '0;
+    lane_slots_floor = 14;
+    lane_count_on = 1'b1;
+    waited = 0;
+    while (lane_payload_flits + lane_idle_flits < 200) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000)
+        fail("200 flits took more than 2000 cycles");
+    end
+    lane_count_on = 1'b0;
+    lane_slots_floor = 0;
+    if (skp_words != skp_before + 1)
+      fail("a SKP word fell inside the measured window");
+    if (lane_idle_flits != 0)
+      fail($sformatf("%0d idle flits at full load", lane_idle_flits));
+    flit_cycles = real'(lane_last_edge - lane_first_edge) / real'(lane_payload_flits - 1);
+    flit_slots = real'(lane_slots) / real'(lane_payload_flits);
+    note($sformatf("%0d payload flits, %0d to %0d slots a flit, %0.2f on average, %0.3f cycles a flit, %0.3f slots a cycle",
+                   lane_payload_flits, lane_slots_low, lane_slots_high, flit_slots, flit_cycles, flit_slots / flit_cycles));
+    gen_mode = GEN_OFF;
+    reg_write(4'd2, 32'd0);
+  endtask
+
   // Management reset alone during an access
   task automatic mgmt_abort(input bit write, input logic [3:0] addr, input logic [31:0] wdata,
                             input int wait_cycles, input bit after_ack);
@@ -2159,6 +2585,43 @@ module lltx_tb;
     reg_expect(4'd4, 32'h0);
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "phy_drop": test_phy_drop();
+      "stall": test_stall();
+      "skp": test_skp();
+      "sparse": test_sparse();
+      "acknak": test_acknak();
+      "replay": test_replay();
+      "full": test_full();
+      "reset": test_reset();
+      "reset_sweep": test_reset_sweep();
+      "regs": test_regs();
+      "nak_next": test_nak_next();
+      "few_free": test_few_free();
+      "full_load": test_full_load();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Run the tests of a comma-separated list, draining and resetting the core between them
+  task automatic run_tests(input string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list[i] != ",")
+        continue;
+      if (start > 0) begin
+        drain();
+        core_reset(8);
+      end
+      test_name = list.substr(start, i - 1);
+      run_test(test_name);
+      start = i + 1;
+    end
+  endtask
+
   // Sequence of a run
   initial begin : run
     logic [31:0] rdata;
@@ -2201,20 +2664,7 @@ module lltx_tb;
       @(posedge clk);
     cycles(4);
 
-    case (test_name)
-      "workload": test_workload();
-      "phy_drop": test_phy_drop();
-      "stall": test_stall();
-      "skp": test_skp();
-      "sparse": test_sparse();
-      "acknak": test_acknak();
-      "replay": test_replay();
-      "full": test_full();
-      "reset": test_reset();
-      "reset_sweep": test_reset_sweep();
-      "regs": test_regs();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_tests(test_name);
 
     // Closing checks of every run
     drain();

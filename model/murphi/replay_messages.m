@@ -269,20 +269,39 @@ begin
         endif;
       endif;
     endif;
+
+  -- A Nak of the number after the window acknowledges the window and replays nothing
+  elsif message.nak & distance(oldest_seq, message.seq) = window_size() then
+    if BUG != 7 then
+      free_oldest(window_size());
+    endif;
+  else
+    assert !message.nak "Nak outside the window and not the number after it";
   endif;
 end;
 
 -- Receiver
 
+-- The Nak may stand in for an Ack that is due, because it acknowledges every
+-- flit before the expected one.
+ruleset keep_ack: boolean do
 rule "receiver finds a flit corrupted"
-  lane_count > 0 & corruptions_left > 0 & back_count < RETURN_SLOTS
+  lane_count > 0 & corruptions_left > 0 & back_count < RETURN_SLOTS & (keep_ack | ack_due)
 ==>
 begin
   drop_lane_head();
   corruptions_left := corruptions_left - 1;
   nak_wait := true;
-  reply(true, expected);
+  if !keep_ack then
+    ack_due := false;
+  endif;
+  if BUG = 8 then
+    reply(true, (expected + 2) % SEQS);
+  else
+    reply(true, expected);
+  endif;
 end;
+endruleset;
 
 rule "receiver takes a good flit"
   lane_count > 0

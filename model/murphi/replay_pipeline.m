@@ -113,6 +113,15 @@ begin
   return (oldest + distance(oldest_seq, n)) % DEPTH;
 end;
 
+-- Entries that slot_ready and an empty flit need
+function room(): count_t;
+begin
+  if HEADROOM > 2 then
+    return HEADROOM;
+  endif;
+  return 2;
+end;
+
 procedure free_oldest(count: count_t);
 begin
   for i: 1..DEPTH do
@@ -347,7 +356,7 @@ begin
   if advance then
     stage2 := stage1;
     if build.beat = 0 then
-      build.numbered := free >= 1 & (waiting > 0 | free > HEADROOM + 1 | BUG = 2);
+      build.numbered := free >= 1 & (waiting > 0 | free >= room() | BUG = 2);
       if build.numbered then
         build.seq := next_seq;
         build.entry := (oldest + allocated) % DEPTH;
@@ -408,6 +417,8 @@ begin
           queued_seq := nak_seq;
         endif;
       endif;
+    elsif distance(oldest_seq, nak_seq) = window then
+      free_oldest(window);
     endif;
   endif;
   if completed then
@@ -432,7 +443,7 @@ begin
       offered := 0;
     endif;
   endif;
-  slot_ready := replay = OFF & waiting <= 1 & DEPTH - allocated >= 1 & DEPTH - allocated >= HEADROOM;
+  slot_ready := replay = OFF & waiting <= 1 & free >= room();
   phy_q := phy;
 end;
 endruleset;
