@@ -163,6 +163,13 @@ views: final
 	done
 	cp constraints/*.sdc $(VIEWS)/
 
+# Pictures for the run records: congestion at global routing and the
+# routed layout
+.PHONY: pictures
+pictures: final
+	python3 scripts/congestion_image.py $(RESULTS)/5_1_grt.odb runs/congestion.png
+	python3 scripts/layout_image.py $(RESULTS)/6_final.gds runs/layout.png --width 1200
+
 # Full sign-off of the routed block and the project's own checks
 .PHONY: signoff
 signoff: final
