@@ -75,6 +75,28 @@ proc first_stage {inst domain} {
   if {$kind ne "inst"} {
     return 0
   }
+  if {[other_domain $source $inst $domain]} {
+    return 1
+  }
+
+  # Look one gate further back, since synthesis folds a synchronous reset
+  # into the first stage's D
+  if {[[$source getMaster] isSequential]} {
+    return 0
+  }
+  foreach iterm [$source getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [source_of [$iterm getNet]] kind driver
+    if {$kind eq "inst" && [other_domain $driver $inst $domain]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc other_domain {source inst domain} {
   set name [$source getName]
   return [expr {[dict exists $domain $name] && [dict get $domain $name] ne [dict get $domain [$inst getName]]}]
 }
