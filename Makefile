@@ -86,10 +86,12 @@ grt: cts
 	  '$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_1_grt' \
 	  $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/route_pre.tcl
 
-# Detailed routing
+# Detailed routing, on all but one core of the machine. Its first passes
+# took 45 and 75 minutes at 8 threads.
+ROUTE_CORES ?= 14
 route: grt
 	@$(STAGE) route $(RESULTS)/5_route.odb \
-	  '$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
+	  '$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
 	  $(RESULTS)/5_1_grt.odb flow/config.mk
 
 # Final database and GDS
