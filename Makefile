@@ -36,7 +36,7 @@ STAGE := flow/stage.sh
 OPENROAD := openroad -no_splash -exit
 SDC := constraints/*.sdc
 
-.PHONY: all synth outline floorplan place legal cts grt route final gds ci-flow check-flow check-floorplan check-floorplan-bad clean-flow
+.PHONY: all synth outline floorplan place legal cts grt eco route final gds ci-flow check-flow check-floorplan check-floorplan-bad clean-flow
 
 all: final
 
@@ -90,12 +90,19 @@ grt: cts
 # took 45 and 75 minutes at 8 threads.
 ROUTE_CORES ?= 14
 route: grt
-	@$(STAGE) route $(RESULTS)/5_route.odb \
+	@$(STAGE) route $(RESULTS)/5_3_fillcell.odb \
 	  '$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
 	  $(RESULTS)/5_1_grt.odb flow/config.mk
 
+# Timing ECO on the routed database, with the wires extracted. It writes
+# the routed database for the final stage, unchanged where timing is met.
+eco: route
+	@$(STAGE) eco $(RESULTS)/5_route.odb \
+	  'RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) $(OPENROAD) -threads $(ROUTE_CORES) flow/eco.tcl' \
+	  $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc flow/eco.tcl flow/setup.tcl flow/route_pre.tcl
+
 # Final database and GDS
-final: route
+final: eco
 	@$(STAGE) final $(RESULTS)/6_final.gds \
 	  '$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds' \
 	  $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/final_pre.tcl

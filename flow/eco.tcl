@@ -1,0 +1,83 @@
+# Timing ECO on the routed database
+
+source $::env(LLTX_ROOT)/flow/setup.tcl
+read_corners $platform
+read_db $results/5_3_fillcell.odb
+read_sdc $results/5_1_grt.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+puts [format "ECO: routed slack before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
+
+# Keep the routed database as it is when it meets timing
+if {$setup_before >= 0 && $hold_before >= 0} {
+  puts "ECO: nothing to repair"
+  write_db $results/5_route.odb
+  exit
+}
+
+# Record every instance, so that new, resized and moved ones can be found
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Note the filler masters before the fillers go
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP)} $master] && $master ni $fillers} {
+    lappend fillers $master
+  }
+}
+
+# Repair with the extracted wires, then legalize the new cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+source $::env(LLTX_ROOT)/flow/route_pre.tcl
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 8
+detailed_placement
+check_placement -verbose
+
+# Drop the wires of every net on a changed cell, and route them again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+
+# Fill the rows again and connect the supplies
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Report the slack on the new wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+puts [format "ECO: routed slack after, setup %.1f ps, hold %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+write_db $results/5_route.odb
