@@ -8,9 +8,16 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
-# Extract the routed wires
+# Extract the routed wires, and annotate them at both corners. The
+# extraction alone leaves the timer without parasitics.
+proc annotate_wires {platform spef} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+annotate_wires $platform $results/5_eco.spef
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 puts [format "ECO: routed slack before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
@@ -77,7 +84,7 @@ global_connect
 check_placement -verbose
 
 # Report the slack on the new wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+annotate_wires $platform $results/5_eco.spef
 puts [format "ECO: routed slack after, setup %.1f ps, hold %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 write_db $results/5_route.odb
