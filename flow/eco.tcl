@@ -22,9 +22,14 @@ set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 puts [format "ECO: routed slack before, setup %.1f ps, hold %.1f ps" [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
 
-# Keep the routed database as it is when it meets timing
-if {$setup_before >= 0 && $hold_before >= 0} {
-  puts "ECO: nothing to repair"
+# Keep the routed database as it is when it meets timing. The repair is
+# off unless LLTX_ECO_REPAIR is 1: in run 12 its incremental detailed route
+# reported about a million violations in its first pass, which points at
+# the routing state that a fresh session gives the router, not at the 234
+# rerouted nets.
+set repair [expr {[info exists ::env(LLTX_ECO_REPAIR)] && $::env(LLTX_ECO_REPAIR) eq "1"}]
+if {($setup_before >= 0 && $hold_before >= 0) || !$repair} {
+  puts "ECO: no repair, the routed database is kept"
   write_db $results/5_route.odb
   exit
 }
