@@ -9,7 +9,8 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 # Extract the routed wires, and annotate them at both corners. The
-# extraction alone leaves the timer without parasitics.
+# extraction alone leaves the timer without parasitics, and it drops the
+# router's patches, so the database is never written after it.
 proc annotate_wires {platform spef} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
@@ -30,7 +31,7 @@ puts [format "ECO: routed slack before, setup %.1f ps, hold %.1f ps" [expr {$set
 set repair [expr {[info exists ::env(LLTX_ECO_REPAIR)] && $::env(LLTX_ECO_REPAIR) eq "1"}]
 if {($setup_before >= 0 && $hold_before >= 0) || !$repair} {
   puts "ECO: no repair, the routed database is kept"
-  write_db $results/5_route.odb
+  file copy -force $results/5_3_fillcell.odb $results/5_route.odb
   exit
 }
 
@@ -88,8 +89,9 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Report the slack on the new wires
+# Write the database before the extraction, which drops the router's
+# patches, then report the slack on the new wires
+write_db $results/5_route.odb
 annotate_wires $platform $results/5_eco.spef
 puts [format "ECO: routed slack after, setup %.1f ps, hold %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-write_db $results/5_route.odb
