@@ -172,12 +172,13 @@ views: final
 	done
 	cp constraints/*.sdc $(VIEWS)/
 
-# Pictures for the run records: congestion at global routing and the
-# routed layout
+# Pictures for the run records: congestion at global routing, the cells of
+# the final database by unit, and the routed GDS on M4 to M7
 .PHONY: pictures
 pictures: final
 	python3 scripts/congestion_image.py $(RESULTS)/5_1_grt.odb runs/congestion.png
-	python3 scripts/layout_image.py $(RESULTS)/6_final.gds runs/layout.png --width 1200
+	python3 scripts/placement_image.py $(RESULTS)/6_final.odb runs/layout.png
+	python3 scripts/layout_image.py $(RESULTS)/6_final.gds runs/routed.png --width 1200 --layers 40,50,60,70
 
 # Full sign-off of the routed block and the project's own checks
 .PHONY: signoff

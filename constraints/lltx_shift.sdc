@@ -20,3 +20,10 @@ source constraints/scan_ports.sdc
 set raw_resets [get_ports {rst_n mgmt_rst_n}]
 set_max_delay 10000 -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets
+
+# Take the hold checks off the D inputs of the crossing capture flops. With
+# scan_en at 1 they load SI, and in functional mode these crossings are
+# bounded as in the functional constraints; the chain's own SI paths keep
+# their hold checks.
+set_false_path -hold -from [get_clocks mgmt_clk] -to [get_pins {u_cfg_regs.req_sync.first_stage*/D u_cfg_regs.access_write*/D u_cfg_regs.access_addr*/D u_cfg_regs.access_wdata*/D}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_cfg_port.ack_sync.first_stage*/D u_cfg_port.cfg_rdata*/D}]

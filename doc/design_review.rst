@@ -6,7 +6,7 @@ The plan was reviewed against the requirements alone before design work.
 Each finding is a fault shown with a concrete case, and the plan now
 carries every fix.
 Testbench runs are named by their plusargs (``+test=stall``).
-A cover that rests on a sign-off run not yet made is marked open.
+A cover whose run still misses is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -88,8 +88,10 @@ A cover that rests on a sign-off run not yet made is marked open.
      - medium
      - The flow repairs with ``scan_en`` free, and only the sign-off modes
        set it.
-     - Open. Sign-off timing run in the shift mode, FF hold, on the routed
-       database.
+     - Sign-off timing of run 12's routed block in the shift mode: hold
+       misses by 6.5 ps at SS, 6.9 ps at TT and 10.6 ps at FF, on 1 to 5
+       scan inputs (``u_replay.nak_seq_q[4]`` from a lane register), after
+       3,439 hold buffers at the clock tree. Open, in signoff/pending.
    * - R7
      - Ends of 30 um and five macro pitches of 43.25 um make 276 um
        against a 270 um core.
@@ -107,8 +109,10 @@ A cover that rests on a sign-off run not yet made is marked open.
      - medium
      - Each pair's macro clock is gated by its access, and the sign-off
        limits add only 0.07 mW to every macro.
-     - Open. Sign-off layout run, reading the macro power and the IR drop
-       in its report.
+     - Sign-off power and IR of run 12's routed block: 43.08 mW at TT on
+       the workload, with the macros' Liberty power and the limits' 0.07 mW
+       each, and a static drop of 0.79% on VDD and 0.73% on VSS (limit 3%).
+       Passes.
    * - R9
      - Flits 0 to 78 are sent and none is freed, so only idle flits leave.
        The receiver has accepted them all, finds the next idle flit

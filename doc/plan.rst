@@ -537,12 +537,13 @@ The ten macros then draw 2 x 3.06 + 8 x 0.20 = 7.72 mW, against the
 specification's 7.6 mW, which is 12.3 mA at 0.63 V.
 The macro Liberty view is typical-only, so these figures are estimates.
 Write data that toggles on idle pairs only adds to them.
-The logic power will come from the activity of the sustained workload run
-on the routed netlist, which no run has reached yet.
+On the routed netlist of run 12, with the activity of the sustained
+workload run, sign-off gives 43.08 mW at TT for the whole block.
 
 The static drop is limited to 3% of 0.63 V, that is 18.9 mV on each of VDD
 and VSS, measured from the block's M8 and M9 pins.
-The drop is not yet measured, because no routed run has reached sign-off.
+Sign-off measures 5.52 mV (0.79%) on VDD and 5.12 mV (0.73%) on VSS in
+run 12.
 
 
 Timing budget
@@ -587,10 +588,11 @@ The Gurla-LLTX Integration Notes list every port under Port timing.
    * - Port paths
      - 330 to 470 ps outside the block
 
-After global routing the flow estimated +0.6 ps of setup slack and +15 ps
-of hold slack (run 6).
-Sign-off slack with extracted parasitics is not yet measured, because no
-routed run has reached sign-off.
+After global routing the flow estimated +1.4 ps of setup slack and +15 ps
+of hold slack (run 12).
+Sign-off with extracted parasitics gives -44.7 ps of setup slack at SS, on
+the read path from the replay read select into the lane register, and
+-10.6 ps of hold at FF on scan inputs (run 12).
 
 
 Size

@@ -119,6 +119,26 @@ A record follows for each run that decided something.
      - -
      - `r08-routing-probe`_
 
+   * - 11
+     - detailed route (stopped in its second pass)
+     - +0.03 (global route)
+     - 0.0
+     - +15.0
+     - 0
+     - 15,778 after the first pass
+     - 30,967 synthesized
+     - `r09-macro-clock-branches`_
+
+   * - 12
+     - GDS and full sign-off
+     - -44.7 (sign-off, SS)
+     - -0.99
+     - -10.6 (sign-off, FF)
+     - 0
+     - 0 (router and deck)
+     - 37,564 placed
+     - `r09-macro-clock-branches`_
+
 .. _r01-first-placement: r01-first-placement.rst
 .. _r02-scan-enable: r02-scan-enable.rst
 .. _r03-first-clock-tree: r03-first-clock-tree.rst
@@ -127,3 +147,4 @@ A record follows for each run that decided something.
 .. _r06-clear-pins: r06-clear-pins.rst
 .. _r07-macro-clock-gates: r07-macro-clock-gates.rst
 .. _r08-routing-probe: r08-routing-probe.rst
+.. _r09-macro-clock-branches: r09-macro-clock-branches.rst

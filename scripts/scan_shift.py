@@ -17,6 +17,7 @@ FLAVORS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 FAMILIES = ["AO", "OA", "INVBUF", "SIMPLE", "SEQ"]
 OWN_MODELS = {
     "ICGx1_ASAP7_75t_L": ROOT / "tb/models/ICGx1_ASAP7_75t_L.sv",
+    "ICGx4_ASAP7_75t_L": ROOT / "tb/models/ICGx4_ASAP7_75t_L.sv",
     "fakeram7_64x256": ROOT / "tb/models/fakeram7_64x256.sv",
 }
 

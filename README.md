@@ -4,41 +4,52 @@ Gurla-LLTX is the transmit link layer of a CXL memory expander's single x8 port.
 It packs up to four 16-byte slots a cycle into 256-byte latency-optimized flits, adds a CRC-48 to each 128-byte half and a three-way interleaved FEC to the flit, keeps every flit in an 80-entry replay buffer until the receiver acknowledges it, and stripes the bytes onto eight lanes with SKP ordered sets.
 It is built flat in ASAP7 for 1.0625 GHz (941 ps) at the SS corner, with ten 64x256 SRAMs.
 
-![Placed block](runs/layout.png)
+![Routed block](runs/layout.png)
 
-Globally routed block from run 6: the slot input (orange) and packer (yellow) at the west end, the encoder's stage registers (green) around its XOR trees, the replay buffer (blue), the lane register (magenta) along the east edge, the register port (red), other logic in gray and the ten SRAMs in dark gray, with clear pin channels on their west sides.
+Cells of the routed block from run 12, by unit: the slot input (orange) and packer (yellow) at the west end, the encoder's stage registers (green) around its XOR trees, the replay buffer (blue), the lane register (magenta) along the east edge, the register port (red), other logic in gray and the ten SRAMs in dark gray, with the macro clock gates and their branch buffers in the pin channels on the SRAMs' west sides.
+runs/routed.png shows the routed GDS on M4 to M7, and runs/congestion.png the congestion at global routing.
 
 The design is **not signed off**.
-The table below gives each target against the figure measured so far, and the run that measured it.
+The last full sign-off run (run 12) passes every check but slack and electrical: setup and hold misses of up to 44.7 ps and 10.6 ps, 47 slew misses and three scan outputs with no port buffer, all listed in signoff/pending.
+That run's verdict was SIGNOFF FAIL, because signoff/pending was written after it started.
+The table below gives each target against its measured figure and the run that measured it.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 941 ps, slack >= 0 | +0.6 ps after the global-route repair, flow's estimate | run 6 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +15 ps after the global-route repair (the flow's margin), flow's estimate | run 6 |
-| Throughput | at most 4.0 cycles a flit | 4.000 | testbench `+test=workload`, sign-off bench check |
-| Latency, slot input register to last lane beat | at most 9 cycles | 8 | testbench `+test=workload` |
-| Size | about 50,000 cells (ceiling 100,000) | 31,027 synthesized, 27,261 logic cells | first synthesis, sign-off size check (run 5) |
-| SLVT share | at most 32% of cells | 0% at placement (synthesis maps to LVT alone) | `make check-slvt` on the placed database |
-| Starting utilization | 46% | 46.0% (47.2% with scan flops and taps) | outline of the first synthesis |
-| Outline | width 1.5 x height | die 258.39 x 172.26 um, core 256.23 x 170.10 um | first synthesis |
-| Port delays | 330 to 470 ps, 4 ns on the register port | constraints hold them; `signoff run --early` passes | CI |
-| Signals M1 to M7, power on M8 and M9 | | flow setting; global route with 0 overflow, M7 at 3% use | run 6 |
-| Static IR drop | at most 3% per rail | not yet measured | sign-off pending |
-| Coverage of lines and branches | at least 90% | 100% and 100% | sign-off coverage check |
-| Mutants caught | 85% of 30, 70% of 20 more | 30 of 30, 20 of 20 | sign-off mutants check |
-| Netlist checks (gate simulation, equivalence, RTL match, structure, crossings) | pass | all pass | run 5's database |
+| Setup at SS with 5% OCV and 30 ps uncertainty, extracted | 941 ps, slack >= 0 | -44.7 ps, 100 endpoints, TNS -0.99 ns (lane register from the replay read select); TT +189.5 ps | run 12, sign-off timing, mode func |
+| Hold at SS, TT and FF, 8 ps uncertainty, extracted | slack >= 0 | -6.5, -6.9 and -10.6 ps on 1 to 5 scan inputs, in both modes | run 12, sign-off timing, modes func and shift |
+| Throughput | at most 4.0 cycles a flit | 4.000, and 14 slots in every full-load flit | sign-off bench, `+test=workload` and `+test=full_load` |
+| Latency, slot input register to last lane beat | at most 9 cycles | 8, and at most 9 at every accepted slot of every run | sign-off bench and goal |
+| Size | about 50,000 cells (ceiling 100,000) | 30,957 synthesized, 37,564 standard cells placed | run 12, sign-off size and `make check-slvt` |
+| SLVT share | at most 32% of cells | 0.50% (188 of 37,564) | run 12, `make check-slvt` |
+| Starting utilization | 46% | 45.95% (47.1% with scan flops and taps) | run 12, `make check-targets` |
+| Outline | width 1.5 x height | die 258.39 x 172.26 um, core 256.23 x 170.10 um | run 12, `make check-targets` |
+| Clock | port registers within 47 ps of the mean, clock slew at TT at most 60 ps | 30.7 ps at SS, 42.4 ps slew; insertion 293 ps (SS) and 183 ps (FF), register skew 76 and 56 ps | run 12, sign-off clocks and `make check-targets` |
+| Port delays | 330 to 470 ps, 4 ns on the register port | sign-off sdc and constrained pass | run 12 |
+| Signals M1 to M7, power on M8 and M9 | no router marker, open or short | 0, 0 and 0; 851,811 um of signal wire | run 12, sign-off routing |
+| DRC (sign-off deck) | no marker in the judged rules | passes (94 of 468 windows, 258 rules) | run 12, sign-off drc |
+| LVS (traced; the kit has no LVS deck) | no open or short | 0 opens, 0 shorts, GDS equal to the database | run 12, sign-off lvs |
+| Static IR drop | at most 3% per rail | VDD 0.79%, VSS 0.73% | run 12, sign-off ir |
+| Power, workload at TT | | 43.08 mW | run 12, sign-off power |
+| Coverage of lines and branches | at least 90% | 100% and 100% | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 more | 30 of 30, 20 of 20 | sign-off mutants |
+| Netlist checks (gate simulation, equivalence, RTL match, structure, crossings) | pass | all pass | run 12, sign-off |
+| Own checks (scan shift, four-state reset, SLVT, targets) | pass | all pass | run 12, `make checks` |
 
 ## Status
 
-RTL freeze is declared at this revision: from now on an RTL change needs a reason from a report, a review or a failing test.
-The outline that freeze fixes is a die of 258.39 x 172.26 um (44,510 um2), with the core 1.08 um inside it on every side.
+RTL freeze is declared: an RTL change needs a reason from a report, a review or a failing test.
+The two changes since freeze came from review findings R9 and R10 (doc/design_review.rst).
+The outline that freeze fixes is a die of 258.39 x 172.26 um (44,510 um2), with the core 1.08 um inside it on every side, and it is unchanged.
 
-Closed: the specification and review table, the Murphi models of the replay protocol, the reference model, the RTL, the testbench (eleven runs, 100% line and branch coverage, all mutants caught), the constraints for both modes, the flow through global routing with no overflow and met timing (run 6), and sign-off's netlist checks (size, structure, crossings, equivalence, RTL match, gate simulation) on a globally routed database.
+Closed: the specification and review table, the Murphi models of the replay protocol, the reference model, the RTL, the testbench (twelve runs, 100% line and branch coverage, all mutants caught), the constraints for both modes, the flow to GDS with the macro clock branches (runs 11 and 12), and sign-off's function, logic, layout, decks, clocks, constraints, power and IR checks on the routed block.
 
-Open: the macro clock gates.
-An `ICGx1` drives each macro's 25 fF clock pin with over 300 ps of slew, and the tree builder balances the macro gates apart from the registers, so after the tree the read data reach the lane register up to 300 ps late and the hold repair at the macros' write-data pins runs out of buffers (runs 7 and 9).
-Detailed routing, which stopped at the north macros' pins in runs 5 and 6, passes that point now that the north row's pins stand on the M4 tracks (probe run 8).
-GDS, the full sign-off run (timing with extracted parasitics, layout, power, IR drop, DRC and LVS) and the own scan, SLVT and targets checks on a final database have not been made.
+Open, by class:
+
+- Timing: setup misses 44.7 ps at SS on 100 lane-register endpoints, and hold misses up to 10.6 ps on scan inputs in both modes (review item R6). The ECO stage measures them on the extracted wires (the record of runs 11 and 12 under runs/).
+- Electrical: 47 pins over the 320 ps slew limit at SS (worst 388 ps), and scan_out[2] to scan_out[4] leave the block with no buffer.
+- ECO: the scripted ECO stage's repair on the routed database is off, since its incremental detailed route reported about a million violations. Fixing it is the way to close the two classes above.
+
 runs/index.rst lists every run and what it decided.
 
 ## Documents
@@ -66,9 +77,16 @@ The flow needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yos
 | `make mutants` | the same with mutation testing |
 | `make model` | reference model self-check and both Murphi models (outside CI) |
 | `make place` | synthesis, outline, floorplan, scan and global placement |
-| `make final` | clock tree, routing, fill and GDS |
+| `make grt` | repair, clock tree with the macro clock branches, and global routing |
+| `make final` | detailed routing, the timing ECO on the routed database, fill and GDS |
 | `make checks` | the project's own checks (scan shift, four-state reset, SLVT share, targets) |
-| `make signoff` | every stage from a clean checkout and the full sign-off run |
+| `make signoff` | every stage from a clean checkout, the full sign-off run and the project's own checks |
+| `make views` | hand-off views: GDS, LEF, netlist, SPEF, constraints, and Liberty at each corner |
+| `make pictures` | the congestion picture at global routing and the layout picture |
+
+Each flow stage reruns only when the content of its inputs changes, and saves its database under `build/flow/results`.
+The flow runs on 8 threads and detailed routing on 14, fixed in the Makefile, so that a run repeats exactly.
+The block is flat, so no flat-timing script stands beside sign-off: sign-off times the one level `lltx` with its macros.
 
 The test command that CI runs is `make ci`.
 It runs sign-off's function checks with coverage and mutants, the flow through global placement with its floorplan and scan checks, and `signoff run --early` on the placed database.
