@@ -79,6 +79,6 @@ check-targets-bad:
 	status=$${PIPESTATUS[0]}; \
 	if [ $$status -eq 0 ]; then echo "check-targets-bad: the targets check passed a narrowed outline"; exit 1; fi; \
 	grep -q "^TARGETS FAIL" $(CHECKS_OUT)/targets_bad.log \
-	  && grep -q "FAIL outline" $(CHECKS_OUT)/targets_bad.log && grep -q "FAIL utilization" $(CHECKS_OUT)/targets_bad.log \
+	  && grep -q "FAIL outline" $(CHECKS_OUT)/targets_bad.log && grep -q "FAIL starting utilization" $(CHECKS_OUT)/targets_bad.log \
 	  || { echo "check-targets-bad: the targets check failed, but not on the outline"; exit 1; }; \
 	echo "check-targets-bad: the targets check failed on the narrowed outline, as it must"

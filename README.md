@@ -10,8 +10,7 @@ Cells of the routed block from run 12, by unit: the slot input (orange) and pack
 runs/routed.png shows the routed GDS on M4 to M7, and runs/congestion.png the congestion at global routing.
 
 The design is **not signed off**.
-The last full sign-off run (run 12) passes every check but slack and electrical: setup and hold misses of up to 44.7 ps and 10.6 ps, 47 slew misses and three scan outputs with no port buffer, all listed in signoff/pending.
-That run's verdict was SIGNOFF FAIL, because signoff/pending was written after it started.
+The last full sign-off run on run 12's GDS ends with SIGNOFF OPEN: 27 checks pass, and slack and electrical stay open with setup and hold misses of up to 44.7 ps and 10.6 ps, 47 slew misses and three scan outputs with no port buffer, all listed in signoff/pending.
 The table below gives each target against its measured figure and the run that measured it.
 
 | target | limit | measured | where |
