@@ -616,7 +616,7 @@ Size
      - about 8,000
      - 11,670 cells for the slot input and packer alone, with their flops
    * - Total, with scan, clock and repair cells
-     - about 50,000
+     - about 50,000, corrected to 31,000 at RTL freeze
      - 31,027 synthesized (10 of them macros), 44,697 after the clock
        tree and hold repair (run 4)
 
@@ -625,6 +625,9 @@ a flattened beat-3 FEC about 10,000, but synthesis shares most partial sums
 between bits, so the encoder came out well under its estimate without extra
 registers in stage 1.
 The block is therefore about 31,000 cells and not 50,000.
+The size limit of sign-off is twice the corrected figure, 62,000
+synthesized cells, and the die area is held between 44,505 and 44,515 um2
+(the frozen 258.39 x 172.26 um outline).
 No logic was added to reach the estimate.
 
 

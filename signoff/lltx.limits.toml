@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling on synthesized cells: twice the planned 50,000
-cells = 100000
+# Ceiling on synthesized cells: twice the planned 31,000, which the first
+# synthesis set in place of the first estimate of 50,000
+cells = 62000
 
 [limits]
 ir_drop_pct = 3
@@ -98,3 +99,10 @@ max = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+# Outline fixed at RTL freeze: 46% starting utilization at 1.5:1, a die of
+# 258.39 x 172.26 um
+[[goal]]
+figure = "die_area_um2"
+min = 44505
+max = 44515
