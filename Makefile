@@ -66,25 +66,27 @@ floorplan: outline
 place: floorplan
 	@$(STAGE) place $(RESULTS)/3_3_place_gp.odb \
 	  '$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io && cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb && $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_3_place_gp' \
-	  $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/scan_lib.tcl
+	  $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl flow/scan_lib.tcl \
+	  flow/clone_select.tcl flow/spares.tcl
 
 # Repair and legalization
 legal: place
 	@$(STAGE) legal $(RESULTS)/3_place.odb \
 	  '$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc' \
-	  $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/detail_place_pre.tcl
+	  $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/repair.mk flow/detail_place_pre.tcl
 
 # Clock tree and the repair after it
 cts: legal
 	@$(STAGE) cts $(RESULTS)/4_cts.odb \
 	  '$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-4_1_cts do-4_cts' \
-	  $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/detail_place_pre.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/macro_clocks.tcl $(SDC)
+	  $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/repair.mk flow/detail_place_pre.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/macro_clocks.tcl \
+	  flow/scan_restitch.tcl flow/scan_lib.tcl $(SDC)
 
 # Global routing and the repair after it
 grt: cts
 	@$(STAGE) grt $(RESULTS)/5_1_grt.odb \
 	  '$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_1_grt' \
-	  $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/route_pre.tcl
+	  $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/repair.mk flow/route_pre.tcl
 
 # Detailed routing, on all but one core of the machine. Its first passes
 # took 45 and 75 minutes at 8 threads.
@@ -92,7 +94,7 @@ ROUTE_CORES ?= 14
 route: grt
 	@$(STAGE) route $(RESULTS)/5_3_fillcell.odb \
 	  '$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
-	  $(RESULTS)/5_1_grt.odb flow/config.mk
+	  $(RESULTS)/5_1_grt.odb flow/config.mk flow/repair.mk
 
 # Timing ECO on the routed database, with the wires extracted. It writes
 # the routed database for the final stage, unchanged where timing is met.
@@ -124,7 +126,8 @@ check-floorplan-bad: place
 	  cat $(WORK)/damaged.log; echo "check_floorplan passed a damaged database"; exit 1; \
 	else \
 	  grep -E "^FAIL" $(WORK)/damaged.log; \
-	  grep -q "^FAIL macros:.*expected MX" $(WORK)/damaged.log && grep -q "^FAIL macros:.*outside the core" $(WORK)/damaged.log || \
+	  grep -q "^FAIL macros:.*expected MX" $(WORK)/damaged.log && grep -q "^FAIL macros:.*outside the core" $(WORK)/damaged.log && \
+	    grep -q "^FAIL spares: mode group.*farthest" $(WORK)/damaged.log && grep -q "^FAIL spares: ready group has 7 flops" $(WORK)/damaged.log || \
 	    { echo "check_floorplan failed, but not on the damage"; exit 1; }; \
 	  echo "check_floorplan failed on the damaged database, as it must"; \
 	fi

@@ -50,8 +50,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LLTX_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(LLTX_ROOT)/flow/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+include $(LLTX_ROOT)/flow/repair.mk
 
 # Routing: signals on M2 to M7, power alone on M8 and M9
 export MIN_ROUTING_LAYER = M2

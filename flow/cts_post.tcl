@@ -15,6 +15,9 @@ read_sdc $::env(LLTX_ROOT)/constraints/lltx_flow.sdc
 
 # Join the macro clock gates to the tree
 source $::env(LLTX_ROOT)/flow/macro_clocks.tcl
+
+# Order the scan chains by clock leaf, ahead of hold repair
+source $::env(LLTX_ROOT)/flow/scan_restitch.tcl
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners, and legalize the new cells

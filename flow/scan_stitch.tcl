@@ -6,6 +6,11 @@ set chain_count 8
 
 source $::env(LLTX_ROOT)/flow/scan_lib.tcl
 
+# Copy the replay read selects, and add the ECO spare cells, before the
+# chains are built, so that the new flops join them
+source $::env(LLTX_ROOT)/flow/clone_select.tcl
+source $::env(LLTX_ROOT)/flow/spares.tcl
+
 # Find the scan flops of each clock domain
 set core_flops [scan_flops [[$block findBTerm clk] getNet]]
 set mgmt_flops [scan_flops [[$block findBTerm mgmt_clk] getNet]]
@@ -97,8 +102,17 @@ proc connect_scan_out {block port net} {
     $input disconnect
     $input connect $net
   } else {
+    # Buffer the port, since the tail net also feeds the chain's own logic
     set tie_net $old
-    $bterm connect $net
+    regexp {\[([0-9]+)\]} $port -> chain
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $bterm connect $port_net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
+    $buffer setPlacementStatus PLACED
   }
   foreach iterm [$tie_net getITerms] {
     set inst [$iterm getInst]

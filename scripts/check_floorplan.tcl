@@ -255,7 +255,7 @@ proc scan_loads {net} {
       lappend loads [list flop $inst [[$inst findITerm QN] getNet]]
     } elseif {[string match DLL* $master] && $pin eq "D"} {
       lappend loads [list latch $inst [[$inst findITerm Q] getNet]]
-    } elseif {[string match BUF* $master]} {
+    } elseif {[regexp {^(BUF|HB)} $master]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
         lappend loads {*}[scan_loads $out]
@@ -273,7 +273,7 @@ proc reaches_port {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL" && [reaches_port $out $port]} {
         return 1
@@ -352,6 +352,82 @@ if {$longest - $shortest > max(2, 0.02 * $longest)} {
 }
 if {$latches != 1} {
   fail "scan: $latches lockup latches, expected one ahead of the management flops"
+}
+
+# Check the ECO spare cells: count, kind, clock, scan and distance to the
+# registers that each group serves
+set spare_limit 25.0
+set spare_groups {
+  mode  {^u_cfg_regs\.slot_enable}
+  ready {^u_slot_input\.(slot_ready|filled|head|tail)|^u_packer\.beat_is}
+}
+set spare_kinds {NAND2 NOR2 INV AOI22 OAI22 XOR2 XNOR2 BUF}
+set clock_net [[$block findBTerm clk] getNet]
+set clock_sinks [lmap inst [clock_sinks $clock_net] { $inst getName }]
+foreach {group pattern} $spare_groups {
+  set served {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend served $inst
+    }
+  }
+  set flops 0
+  set gates {}
+  set farthest 0.0
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![string match "spare_${group}_*" [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match TIELO* $master]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set nearest 1e9
+    foreach register $served {
+      set other [$register getBBox]
+      set distance [um [expr {abs(([$box xMin] + [$box xMax] - [$other xMin] - [$other xMax]) / 2) + abs(([$box yMin] + [$box yMax] - [$other yMin] - [$other yMax]) / 2)}]]
+      set nearest [expr {min($nearest, $distance)}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+    if {[string match SDFH* $master]} {
+      incr flops
+      if {[$inst isDoNotTouch]} {
+        puts "  [$inst getName] is dont_touch"
+        incr faults
+      }
+      if {[$inst getName] ni $clock_sinks} {
+        puts "  [$inst getName] is not clocked from clk"
+        incr faults
+      }
+      if {![dict exists $seen [$inst getName]]} {
+        puts "  [$inst getName] is on no scan chain"
+        incr faults
+      }
+    } else {
+      regexp {^([A-Z]+[0-9]*)x} $master -> kind
+      dict incr gates $kind
+      if {![$inst isDoNotTouch]} {
+        puts "  [$inst getName] is not dont_touch"
+        incr faults
+      }
+    }
+  }
+  set missing {}
+  foreach kind $spare_kinds {
+    if {![dict exists $gates $kind] || [dict get $gates $kind] < 2} {
+      lappend missing $kind
+    }
+  }
+  set gate_count [tcl::mathop::+ 0 {*}[dict values $gates]]
+  if {$flops < 8 || $gate_count < 24 || [llength $missing] || $faults || $farthest > $spare_limit} {
+    fail [format "spares: %s group has %d flops and %d gates, kinds short: %s, %d faults, farthest %.1f um from its registers (limit %.0f)" \
+      $group $flops $gate_count [expr {[llength $missing] ? $missing : "none"}] $faults $farthest $spare_limit]
+  } else {
+    pass [format "spares: %s group has %d flops and %d gates, all within %.1f um of its %d registers" \
+      $group $flops $gate_count $farthest [llength $served]]
+  }
 }
 
 verdict "Floorplan and scan check"

@@ -19,6 +19,7 @@ UNITS = [
     ("u_cfg", (200, 60, 60)),
 ]
 OTHER = (150, 150, 150)
+SPARE = (0, 0, 0)
 MACRO = (90, 90, 110)
 BACKGROUND = (255, 255, 255)
 
@@ -81,12 +82,22 @@ def main():
         if kind == "macro":
             fill([float(value) for value in values[:4]], MACRO)
     cells = 0
+    spares = []
     for kind, *values in lines[1:]:
         if kind == "cell":
-            fill([float(value) for value in values[:4]], colour_of(values[4]))
+            box = [float(value) for value in values[:4]]
+            if values[4].startswith("spare_"):
+                spares.append(box)
+            else:
+                fill(box, colour_of(values[4]))
             cells += 1
+
+    # Mark the ECO spare cells last, at least 3 pixels wide
+    margin = 1.5 / scale
+    for box in spares:
+        fill([box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin], SPARE)
     write_png(args.png, args.width, height, pixels)
-    print(f"placement_image: {cells} cells drawn into {args.png} ({args.width} x {height})")
+    print(f"placement_image: {cells} cells drawn into {args.png} ({args.width} x {height}), {len(spares)} spare cells in black")
 
 
 if __name__ == "__main__":
