@@ -96,12 +96,14 @@ route: grt
 	  '$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
 	  $(RESULTS)/5_1_grt.odb flow/config.mk flow/repair.mk
 
-# Timing ECO on the routed database, with the wires extracted. It writes
-# the routed database for the final stage, unchanged where timing is met.
+# Timing and slew ECO on the routed database, with the wires extracted as
+# sign-off extracts them. It writes the routed database for the final
+# stage, unchanged where nothing needs repair. Its router pass costs as
+# much memory as the route stage's.
 eco: route
 	@$(STAGE) eco $(RESULTS)/5_route.odb \
-	  'RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) $(OPENROAD) -threads $(ROUTE_CORES) flow/eco.tcl' \
-	  $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc flow/eco.tcl flow/setup.tcl flow/route_pre.tcl
+	  'RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) DONT_USE_CELLS="$(HOLD_DONT_USE)" $(OPENROAD) -threads $(ROUTE_CORES) flow/eco.tcl' \
+	  $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc flow/eco.tcl flow/eco_lib.tcl flow/setup.tcl flow/route_pre.tcl
 
 # Final database and GDS
 final: eco
