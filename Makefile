@@ -145,6 +145,9 @@ include model/model.mk
 # Project checks beside the sign-off command
 include scripts/checks.mk
 
+# ECO revisions: patched copies of the sources
+include eco/eco.mk
+
 # Function checks of the sign-off command
 SIGNOFF_CONFIG := signoff/lltx.toml
 
@@ -155,6 +158,12 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-mutants -v
+
+# Function checks of each ECO step on its patched copy
+.PHONY: eco-bench
+eco-bench: eco-sources
+	signoff run signoff/lltx_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco1-bench -v
+	signoff run signoff/lltx_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco2-bench -v
 
 # Constraints and taps on the placed database
 early: place

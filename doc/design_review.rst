@@ -64,9 +64,12 @@ A cover whose run still misses is marked open.
        (R is the larger of N and 2, the same count that ``slot_ready``
        needs), and otherwise goes as an idle flit that is not stored.
      - Liveness in the pipeline Murphi model with late Acks, N = 0 and
-       N = 3 at depth 4; it fails when every empty flit is numbered. Open:
-       the ECO 2 testbench run with Acks 70 flits late and N = 11 comes
-       with that change.
+       N = 3 at depth 4; it fails when every empty flit is numbered. The
+       ECO 2 pipeline model repeats it at N = 0, 3 and 4
+       (``pipeline_eco2_headroom0``, ``3`` and ``4``). The ECO 2
+       testbench run ``+test=headroom_late,headroom_full`` holds N = 11
+       with Acks 70 flits late and checks that slots keep leaving in
+       every window, and N = 15 at full load. Passes on the ECO 2 RTL.
    * - R5
      - The core raises its acknowledge for a read of value V and ``rst_n``
        falls two cycles later. The read-data hold is cleared before the
@@ -143,6 +146,62 @@ A cover whose run still misses is marked open.
        ``+test=few_free`` with its latency check at every accepted
        slot, which now runs in every test. Passes, and fails on the RTL
        before the fix.
+   * - E1
+     - The ECO revision at N = 0 and a group {16, 16, 16, 12} whose
+       12-byte slot reaches position 7. Built on the base, it sends the
+       slot in the split slot, while the specification, with ECO 2 on
+       ECO 1, expects idle there and the slot in bytes 132 to 143.
+     - high
+     - The ECO revision carries both ECOs. ECO 1 is applied to the base
+       and ECO 2 to ECO 1, each as a patch, a bench and a sign-off
+       configuration of its own.
+     - ``+test=split`` (ECO 1) and ``+test=skp,sparse,split`` (ECO 2):
+       12-byte slots at every pointer phase, with the split bytes checked
+       zero in every flit of every run. Pass. Open: the ``[frozen]``
+       figures of each step, which come with its layout.
+   * - E2
+     - N = 4 with 5 entries free. ``slot_ready`` is high, but the base
+       numbers an empty flit only above N + 1 free, so a group accepted
+       at a beat 0 waits a flit and reaches the lanes 10 cycles later.
+       N = 1 with 2 free fails the same way.
+     - high
+     - One threshold, R = max(N, 2), for ``slot_ready`` and for numbering
+       an empty flit.
+     - ``+test=headroom_hold``: N = 1 and N = 4 with the free count held
+       at R and R + 1 and groups offered at every beat phase, latency
+       checked at every accepted slot. Passes on the ECO 2 RTL and fails
+       on a bench copy that expects the base rule (more than N + 1 free). The
+       pipeline model's
+       seeded fault ``eco2_number_above_headroom`` is reported.
+   * - E3
+     - N = 0, 6 free, ``slot_ready`` high. N = 10 is written, and a group
+       is accepted at the next edge on the old ready, while the packer
+       builds an empty beat 0 under the new N and sends it idle. The
+       group reaches the lanes 10 cycles after acceptance.
+     - medium
+     - An empty flit is also numbered whenever ``slot_ready`` is 1 at the
+       edge that builds its beat 0.
+     - ``+test=headroom_raise``: N raised above the free count at each of
+       the four beat phases, with the latency check. Passes on the ECO 2
+       RTL and fails on a bench copy without the rule. The pipeline
+       model's seeded fault ``eco2_ready_not_numbering`` is reported.
+   * - E4
+     - N = 12, 10 free, ``slot_ready`` low, and ``mgmt_rst_n`` pulsed. A
+       plan that cleared N on the management reset lets slots fill the
+       headroom that N keeps.
+     - medium
+     - N is reset by the core reset alone, like the rest of MODE.
+     - ``+test=regs,headroom_reset``: N = 12 with each reset pulsed alone;
+       only the core reset clears N. Passes on the ECO 2 RTL.
+   * - E5
+     - The comparison of the free count with R feeds the packer's take
+       count inside the one-cycle pointer loop, which only ECO 1 was to
+       time.
+     - low
+     - ECO 2's sign-off times the loop at 941 ps, and spare gates stand
+       beside the packer and the ready logic.
+     - Open: ECO 2's layout, its sign-off timing and the worst path
+       through the loop in its run record.
 
 The review also found that a flattened CRC-48 over a 64-byte beat is about
 12,000 two-input XORs and a flattened beat-3 FEC about 10,000.

@@ -13,8 +13,8 @@ mode and reports status and events.
 
 This document gives what you see at the ports and registers, fully enough
 to verify the block from it.
-It describes the base revision, and Revisions gives the changes of the two
-ECO revisions.
+It describes the base revision, and Revisions gives the changes of the ECO
+revision.
 
 
 Ports
@@ -757,7 +757,7 @@ MODE (address 1)
    * - 7:4
      - reserved
      - 0
-     - headroom N. Reads 0 in the base and ECO 1, RW in ECO 2.
+     - Headroom N in ECO 2 (see Revisions)
    * - 31:8, 3:1
      - reserved
      - 0
@@ -952,25 +952,138 @@ Where requests meet
 Revisions
 =========
 
-The base revision and two ECO revisions ship.
-ECO 2 is applied on top of ECO 1.
+Two revisions ship: the base revision, which the rest of this document
+describes, and the ECO revision, which carries both ECOs.
+The ECO revision is built in two steps, and each step is verified on its
+own.
+ECO 1 is applied to the base, and ECO 2 is applied to ECO 1, so the ECO
+revision is ECO 2.
+Whatever this section does not change stays as in the base.
+
+ECO 1, split slot
+-----------------
+
+The split slot (position 7, flit bytes 114 to 121 and 128 to 131) carries
+idle in every flit, and those 12 bytes are always zero.
+The packer steps over position 7, so after position 6 the next slot goes to
+position 8 whatever its kind.
+A 12-byte slot that reaches position 7 therefore goes to position 8 and is
+sent there with bytes 12 to 15 zero, as a 12-byte slot in any 16-byte
+position is.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 10 30 60
 
-   * - Revision
-     - Change from the one before
-   * - ECO 1
-     - The split slot always carries idle, and the packer skips it. A
-       12-byte slot then takes a 16-byte position like any other slot.
-   * - ECO 2
-     - MODE[7:4] becomes the RW headroom field N, reset 0.
-       With R the larger of N and 2, ``slot_ready`` needs at least R free
-       entries, and an empty flit is numbered only while at least R
-       entries are free. A flit with a waiting slot is still numbered
-       while one entry is free. With N up to 2 the behaviour is that of
-       ECO 1.
+   * - Beat
+     - Positions that take slots
+     - Always idle
+   * - 0
+     - 0, 1, 2, 3
+     -
+   * - 1
+     - 4, 5, 6
+     - 7 (split)
+   * - 2
+     - 8, 9, 10, 11
+     -
+   * - 3
+     - 12, 13, 14
+     -
+
+A payload flit carries at most 14 slots of either kind.
+A payload flit whose only idle position is position 7 is a full flit.
+The header, CRC0, CRC1 and the FEC are formed as in the base, with the zero
+split slot bytes inside CRC0, CRC1 and the FEC.
+The numbering rule, the ``slot_ready`` rule, the queue of 10 slots and the
+latency bound are those of the base.
+MODE[7:4] stays reserved and reads 0.
+
+ECO 2, replay headroom
+----------------------
+
+MODE[7:4] becomes the headroom field N, and R is the larger of N and 2.
+R takes the place of the two free entries of the base in both the
+``slot_ready`` rule and the numbering rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - Bits
+     - Access
+     - Reset
+     - Field
+   * - 0
+     - RW
+     - 1
+     - slot_enable, as in the base
+   * - 7:4
+     - RW
+     - 0
+     - headroom N, 0 to 15
+   * - 31:8, 3:1
+     - reserved
+     - 0
+     -
+
+The reset value of MODE stays 0x0000_0001.
+N is reset by the core reset and kept through a management reset, like the
+rest of MODE.
+
+``slot_ready`` is set to 1 at an edge only if, besides the other conditions
+of Slot input, at least R replay entries are free in the cycle that the edge
+ends.
+
+When beat 0 of a flit is built at an edge, the flit is a payload flit if any
+of the following holds in the cycle that the edge ends:
+
+* at least R replay entries are free,
+* at least one entry is free and a slot is waiting in the queue or the input
+  register,
+* ``slot_ready`` is 1 at that edge, whether or not a group is offered.
+
+Otherwise it is an idle flit.
+Both rules use the value of N in the cycle that the edge ends, so a write of
+N reaches both at the same edge.
+Because ``slot_ready`` is a flop, it is still 1 at the first edge after a
+larger N arrives, and a group can be accepted there.
+If beat 0 is built at that edge, the third condition makes its flit a
+payload flit, so the group does not wait behind an idle flit and the
+latency bound holds across every write of N.
+While N stays the same, ``slot_ready`` is 1 only with at least R entries
+free, and the third condition adds nothing.
+
+With N from 0 to 2, R is 2 and the ECO 2 step behaves exactly as ECO 1.
+With Acks withheld on an idle link, empty payload flits stop at R - 1 free
+entries, so the buffer never fills with empty flits.
+Whatever the Ack round trip, ``slot_ready`` therefore rises whenever Acks
+bring the free count back to R, and every offered slot is eventually sent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - N raised above the free count while slots flow
+     - ``slot_ready`` is still 1 at the first edge after N changes in the
+       core and is set to 0 there. A group accepted at that edge is sent
+       within the latency bound.
+   * - N lowered while ``slot_ready`` is low for lack of entries
+     - ``slot_ready`` is set to 1 at the first edge after N changes in the
+       core at which R entries are free and the other conditions hold.
+   * - N written during a replay
+     - Takes effect at once. ``slot_ready`` stays 0 until the replay ends,
+       and then follows the new R.
+   * - Management reset with N set
+     - N is kept.
+   * - Core reset with N set
+     - N returns to 0.
+   * - Fewer than R entries free
+     - ``slot_ready`` falls, and empty flits go as idle flits unless
+       ``slot_ready`` is 1 at their beat 0. A flit with a waiting slot is
+       still numbered while an entry is free.
 
 
 Latency and throughput
@@ -999,7 +1112,7 @@ Latency and throughput
    * - Slot payload
      - at most 14 sixteen-byte slots and one 12-byte slot a flit (236
        bytes). With 16-byte slots only, 14 a flit (3.5 a cycle, 59.5 GB/s).
-     - ECO 1 and ECO 2 carry at most 14 slots a flit in every case.
+     - In the ECO revision, at most 14 slots of either kind a flit.
 
 The queue and ``slot_ready`` absorb groups of four that arrive faster than
 a flit carries them.

@@ -13,6 +13,7 @@ POSITIONS = 15
 SPLIT = 7
 SEQ_MOD = 1024
 DEPTH = 80
+REVISIONS = ("base", "eco1", "eco2")
 
 TYPE_IDLE = 0
 TYPE_PAYLOAD = 1
@@ -335,42 +336,54 @@ LATENCY_LIMIT = 9
 class LivePipeline:
     """Slot input, packer and entry count per edge, with phy_ready high and no SKP or replay."""
 
-    def __init__(self, headroom=0, depth=DEPTH):
+    def __init__(self, headroom=0, depth=DEPTH, revision="base"):
         self.window = ReplayWindow(depth)
-        self.ready_free = max(headroom, READY_FREE)
-        self.empty_free = max(headroom, EMPTY_FREE)
+        self.revision = revision
+        self.split_idle = revision != "base"
+        self.set_headroom(headroom)
         self.edge = 0
         self.slot_ready = False
         self.waiting = []
         self.beat = 0
         self.seq = None
         self.flit_slots = []
+        self.flit_positions = []
         self.loads = {}
+
+    def set_headroom(self, headroom):
+        """Write MODE.N; it counts from the next edge for ready and numbering alike."""
+        self.headroom = headroom
+        self.ready_free = max(headroom, READY_FREE)
+        self.empty_free = max(headroom, EMPTY_FREE)
 
     def step(self, offer, ack=None):
         """Clock one edge with the offered slot kinds and the Ack leaving the pin register.
 
-        Return (sequence number or None, slots as (accept edge, kind)) for a flit
-        whose beat 3 is loaded into the lane register at this edge, else None.
+        Return (sequence number or None, slots as (accept edge, kind), positions) for
+        a flit whose beat 3 is loaded into the lane register at this edge, else None.
         """
         free = self.window.free
 
-        # Number the flit at beat 0
+        # Number the flit at beat 0. In ECO 2 a ready flop still high from the old N also numbers it.
         if self.beat == 0:
             numbered = free >= 1 and (bool(self.waiting) or free >= self.empty_free)
+            if self.revision == "eco2" and self.slot_ready:
+                numbered = True
             self.seq = self.window.number() if numbered else None
             self.flit_slots = []
+            self.flit_positions = []
 
         # Fill this beat's positions from the oldest slots
         if self.seq is not None:
             for position in BEAT_POSITIONS[self.beat]:
                 if not self.waiting:
                     break
-                if position == SPLIT and self.waiting[0][1] != KIND_12:
+                if position == SPLIT and (self.split_idle or self.waiting[0][1] != KIND_12):
                     continue
                 self.flit_slots.append(self.waiting.pop(0))
+                self.flit_positions.append(position)
         if self.beat == 3:
-            self.loads[self.edge + LANE_DELAY] = (self.seq, self.flit_slots)
+            self.loads[self.edge + LANE_DELAY] = (self.seq, self.flit_slots, self.flit_positions)
         self.beat = (self.beat + 1) % 4
 
         # Judge the Ack before this edge's replay write
@@ -391,30 +404,113 @@ class LivePipeline:
         return loaded
 
 
-def full_load_check(cycles=2000, settle=100):
-    """Offer four 16-byte slots every cycle with prompt Acks; every payload flit must carry 14 slots."""
-    pipeline = LivePipeline()
+def full_load_check(cycles=2000, settle=100, revision="base", group=(KIND_16,) * 4, expected=POSITIONS - 1):
+    """Offer the group every cycle with prompt Acks; every payload flit must carry the expected slot count."""
+    pipeline = LivePipeline(revision=revision)
     acks = []
     flits = 0
     for edge in range(cycles):
         ack = acks.pop(0)[1] if acks and acks[0][0] <= edge else None
-        loaded = pipeline.step([KIND_16] * 4, ack)
+        loaded = pipeline.step(list(group), ack)
         if loaded is None or loaded[0] is None:
             continue
         acks.append((edge + 12, loaded[0]))
         if edge >= settle:
-            assert len(loaded[1]) == POSITIONS - 1, (edge, len(loaded[1]))
+            assert len(loaded[1]) == expected, (edge, len(loaded[1]))
+            if pipeline.split_idle:
+                assert SPLIT not in loaded[2], (edge, loaded[2])
             flits += 1
     assert flits > (cycles - settle) // 4 - 2
-    print("model: %d flits carry 14 slots each" % flits)
+    print("model: %d flits carry %d slots each" % (flits, expected))
 
 
-def latency_stress(cycles, seed, headroom=0):
-    """Check the slot latency bound under random offers and Ack round trips; return True if it holds."""
+def split_check(revision):
+    """Check the split position at full load for the revision's packer."""
+    twelve = POSITIONS if revision == "base" else POSITIONS - 1
+    print("model: %s packer, 12-byte slots only" % revision)
+    full_load_check(revision=revision, group=(KIND_12,) * 4, expected=twelve)
+    print("model: %s packer, groups of three 16-byte slots and a 12-byte slot" % revision)
+    full_load_check(revision=revision, group=(KIND_16, KIND_16, KIND_16, KIND_12), expected=POSITIONS - 1)
+
+
+def headroom_case(headroom, freed, ack_phase, lag, raised=None):
+    """Run one ECO 2 case on an idle link and return the latencies of the slots of one offered group.
+
+    Acks are withheld until empty flits stop. An Ack that frees `freed` entries comes at the edge
+    that builds beat `ack_phase`, and a group of four is offered `lag` edges later. With `raised`,
+    N is raised at the edge of the offer.
+    """
+    pipeline = LivePipeline(headroom, revision="eco2")
+    needed = max(headroom, READY_FREE)
+    for _ in range(4 * DEPTH + 40):
+        pipeline.step([])
+    assert pipeline.window.free == needed - 1, (headroom, pipeline.window.free)
+    while pipeline.beat != ack_phase:
+        pipeline.step([])
+    pipeline.step([], pipeline.window.window[freed - 1])
+    for _ in range(lag):
+        pipeline.step([])
+    if raised is not None:
+        pipeline.set_headroom(raised)
+    accepted = pipeline.slot_ready
+    pipeline.step([KIND_16] * 4)
+    latencies = []
+    for _ in range(40):
+        loaded = pipeline.step([])
+        if loaded is not None:
+            latencies.extend(pipeline.edge - 1 - accept_edge for accept_edge, _ in loaded[1])
+    assert len(latencies) == (4 if accepted else 0), (headroom, freed, ack_phase, lag, latencies)
+    return latencies
+
+
+def headroom_check():
+    """Check the ECO 2 cases where the free count sits at R and where N rises above it."""
+    print("model: headroom 1 and 4, an Ack of one entry at every beat phase numbers the next empty flit")
+    for headroom in (1, 4):
+        needed = max(headroom, READY_FREE)
+        for ack_phase in range(4):
+            pipeline = LivePipeline(headroom, revision="eco2")
+            for _ in range(4 * DEPTH + 40):
+                pipeline.step([])
+            while pipeline.beat != ack_phase:
+                pipeline.step([])
+            pipeline.step([], pipeline.window.window[0])
+            while pipeline.beat != 0:
+                pipeline.step([])
+            pipeline.step([])
+            assert pipeline.window.free == needed - 1, (headroom, ack_phase, pipeline.window.free)
+
+    print("model: headroom 1 and 4, free entries at R and R + 1, a group at every beat phase")
+    for headroom in (1, 4):
+        groups = 0
+        for freed in (1, 2):
+            for ack_phase in range(4):
+                for lag in range(4):
+                    latencies = headroom_case(headroom, freed, ack_phase, lag)
+                    groups += bool(latencies)
+                    assert not latencies or max(latencies) <= LATENCY_LIMIT, \
+                        (headroom, freed, ack_phase, lag, latencies)
+        print("model: headroom %d, %d of 32 groups accepted, each within %d cycles" % (headroom, groups, LATENCY_LIMIT))
+        assert groups >= 8
+    print("model: headroom raised from 0 to 10 with 6 entries free, at every beat phase")
+    for phase in range(4):
+        latencies = headroom_case(0, 5, phase, 4, raised=10)
+        assert latencies and max(latencies) <= LATENCY_LIMIT, (phase, latencies)
+
+
+def latency_stress(cycles, seed, headroom=0, revision="base", retune=0):
+    """Check the slot latency bound under random offers and Ack round trips; return True if it holds.
+
+    With retune, MODE.N is written with a random value about once every retune cycles.
+    """
     rng = random.Random(seed)
-    pipeline = LivePipeline(headroom)
-    print("model: latency stress, %d cycles, seed %d, headroom %d, ready needs %d free entries"
-          % (cycles, seed, headroom, pipeline.ready_free))
+    pipeline = LivePipeline(headroom, revision=revision)
+    print("model: latency stress, %s, %d cycles, seed %d, headroom %d, ready needs %d free entries"
+          % (revision, cycles, seed, headroom, pipeline.ready_free))
+    if retune:
+        print("model: headroom rewritten about once every %d cycles" % retune)
+    tune_rng = random.Random(seed + 1000)
+    writes = 0
 
     # Offer patterns and Ack round trips in cycles
     offer_rates = (0.0, 0.01, 0.05, 0.2, 0.5, 1.0)
@@ -448,6 +544,10 @@ def latency_stress(cycles, seed, headroom=0):
         while acks and acks[0][0] <= edge:
             ack_pin = acks.pop(0)[1]
 
+        if retune and tune_rng.randrange(retune) == 0:
+            pipeline.set_headroom(tune_rng.randrange(16))
+            writes += 1
+
         free = pipeline.window.free
         free_cycles[free] += 1
         if pipeline.slot_ready and offer and free < len(accepted_low):
@@ -457,7 +557,7 @@ def latency_stress(cycles, seed, headroom=0):
             print("model: %d cycles, %d slots, worst latency %d" % (edge + 1, checked, worst))
         if loaded is None:
             continue
-        seq, slots = loaded
+        seq, slots, _ = loaded
         if seq is not None:
             last_due = max(last_due, edge + rng.randint(*round_trip))
             acks.append((last_due, seq))
@@ -474,6 +574,8 @@ def latency_stress(cycles, seed, headroom=0):
 
     print("model: cycles with 0, 1 and 2 free entries: %d, %d, %d" % tuple(free_cycles[:3]))
     print("model: groups accepted with 0, 1 and 2 free entries: %d, %d, %d" % tuple(accepted_low))
+    if retune:
+        print("model: %d headroom writes" % writes)
     print("model: %d slots checked, worst latency %d cycles (slot accepted at edge %s), %d over %d"
           % (checked, worst, worst_edge, over, LATENCY_LIMIT))
     if checked == 0:
@@ -484,7 +586,7 @@ def latency_stress(cycles, seed, headroom=0):
 
 # Self-check
 
-def self_check():
+def self_check(revision="base"):
     rng = random.Random(7)
     print("model: CRC-48 bytewise table against bitwise")
     for length in (0, 1, 2, 116, 122):
@@ -599,6 +701,10 @@ def self_check():
 
     print("model: live pipeline at full load")
     full_load_check()
+    if revision != "base":
+        split_check(revision)
+    if revision == "eco2":
+        headroom_check()
     print("model: self-check passed")
 
 
@@ -640,7 +746,7 @@ def slot_text(slot):
     return "%d:%032x" % (kind, int.from_bytes(slot_bytes(kind, data), "little"))
 
 
-def random_flits(rng):
+def random_flits(rng, split_idle=False):
     cases = []
     seqs = [0, 1, 2, 0x155, 0x2AA, 1022, 1023] + [rng.randrange(SEQ_MOD) for _ in range(17)]
     for index, seq in enumerate(seqs):
@@ -650,13 +756,17 @@ def random_flits(rng):
             waiting.append((kind, rng.getrandbits(128)))
         if index % 3 == 0:
             waiting[min(7, len(waiting) - 1)] = (KIND_12, rng.getrandbits(128))
-        positions, _ = fill_positions(waiting, split_idle=(index % 5 == 4))
+        positions, _ = fill_positions(waiting, split_idle=split_idle or index % 5 == 4)
         cases.append((seq, True, positions))
     for _ in range(4):
         cases.append((0, False, [None] * POSITIONS))
     cases.append((7, True, [None] * POSITIONS))
-    cases.append((1023, True, [(KIND_16, (1 << 128) - 1)] * SPLIT + [(KIND_12, (1 << 96) - 1)]
-                  + [(KIND_16, (1 << 128) - 1)] * 7))
+    if split_idle:
+        cases.append((1023, True, [(KIND_16, (1 << 128) - 1)] * SPLIT + [None, (KIND_12, (1 << 96) - 1)]
+                      + [(KIND_16, (1 << 128) - 1)] * 6))
+    else:
+        cases.append((1023, True, [(KIND_16, (1 << 128) - 1)] * SPLIT + [(KIND_12, (1 << 96) - 1)]
+                      + [(KIND_16, (1 << 128) - 1)] * 7))
     return cases
 
 
@@ -672,11 +782,38 @@ def check_flits(rng):
     return [insert_checks(flit) for flit in flits]
 
 
-def write_vectors(folder, seed):
+def numbering_rules(headroom):
+    """Return, for free counts 0 to 31, the ECO 2 ready and numbering outcomes as a 5-bit code."""
+    needed = max(headroom, READY_FREE)
+    codes = []
+    for free in range(32):
+        code = int(free >= needed)
+        for waiting in (0, 1):
+            for ready in (0, 1):
+                numbered = free >= 1 and (waiting or free >= needed or ready)
+                code |= int(numbered) << (1 + 2 * waiting + ready)
+        codes.append(code)
+    return codes
+
+
+def write_rules(folder, command):
+    path = os.path.join(folder, "number_rules.hex")
+    with open(path, "w") as out:
+        out.write("// generated by %s\n" % command)
+        out.write("// entry 32N+F for headroom N and F free entries: bit 0 ready allowed, bit 1+2w+r numbered\n")
+        out.write("// with w a waiting slot and r slot_ready at the edge that builds beat 0\n")
+        for headroom in range(16):
+            out.write(" ".join("%02x" % code for code in numbering_rules(headroom)) + "\n")
+    print("model: wrote %d numbering rules to %s" % (16 * 32, path))
+
+
+def write_vectors(folder, seed, revision="base"):
     rng = random.Random(seed)
     command = "python3 model/lltx_model.py --vectors %s --seed %d" % (folder, seed)
+    if revision != "base":
+        command += " --revision %s" % revision
     os.makedirs(folder, exist_ok=True)
-    cases = random_flits(rng)
+    cases = random_flits(rng, split_idle=revision != "base")
 
     path = os.path.join(folder, "flit_vectors.hex")
     with open(path, "w") as out:
@@ -711,6 +848,8 @@ def write_vectors(folder, seed):
         for flit in flits:
             out.write(hex_flit(flit) + "\n")
     print("model: wrote %d check vectors to %s" % (len(flits), path))
+    if revision == "eco2":
+        write_rules(folder, command)
 
 
 def main():
@@ -721,16 +860,24 @@ def main():
     parser.add_argument("--latency", metavar="CYCLES", type=int,
                         help="run the slot latency stress for CYCLES cycles")
     parser.add_argument("--headroom", type=int, default=0, help="headroom N for the latency stress")
+    parser.add_argument("--revision", choices=REVISIONS, default="base",
+                        help="base, ECO 1 (split slot idle) or ECO 2 (ECO 1 and headroom N)")
+    parser.add_argument("--retune", metavar="CYCLES", type=int, default=0,
+                        help="in the latency stress, write a random headroom about once every CYCLES cycles")
     args = parser.parse_args()
+    if args.headroom and args.revision != "eco2":
+        parser.error("--headroom needs --revision eco2")
+    if args.retune and args.revision != "eco2":
+        parser.error("--retune needs --revision eco2")
     if not (args.check or args.vectors or args.latency):
         args.check = True
     if args.check:
-        self_check()
-    if args.latency and not latency_stress(args.latency, args.seed, args.headroom):
+        self_check(args.revision)
+    if args.latency and not latency_stress(args.latency, args.seed, args.headroom, args.revision, args.retune):
         print("model: latency stress FAILED")
         return 1
     if args.vectors:
-        write_vectors(args.vectors, args.seed)
+        write_vectors(args.vectors, args.seed, args.revision)
     return 0
 
 

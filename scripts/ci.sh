@@ -23,6 +23,9 @@ step() {
 }
 
 step function signoff run signoff/lltx.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+step eco-sources make eco-sources
+step eco1-function signoff run signoff/lltx_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco1
+step eco2-function signoff run signoff/lltx_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco2
 step flow make ci-flow
 step early make early
 

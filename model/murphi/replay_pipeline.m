@@ -1,14 +1,32 @@
 -- Replay pipeline, cycle by cycle
 
+type
+  revision_t: enum {BASE, ECO1, ECO2};
+
 const
+  REVISION: BASE;
   DEPTH: 4;
   PAIR: 2;
   SEQS: 8;
   HEADROOM: 0;
+  HEADROOM_WRITES: 0;
   FREE_RETURN: 1;
   ACK_DELAY: 1;
   SKP_INTERVAL: 2;
   SLOTS: 2;
+
+  -- The ECO revisions place slots by position, up to GROUP accepted at an
+  -- edge, and KINDS = 2 offers a 12-byte slot at the split position. To stay
+  -- under five minutes the ECO 1 run leaves out SKP words, and the ECO 2 run
+  -- that writes N leaves out SKP words and keeps one slot a group and two
+  -- waiting. The reset of N and the register-port crossing are left out, and
+  -- a write takes effect between two edges.
+  GROUP: 1;
+  KINDS: 1;
+  QUEUE: 10;
+  READY_SLOTS: 6;
+  SPLIT: 7;
+  LAST_POSITION: 14;
   BUG: 0;
 
 type
@@ -18,6 +36,8 @@ type
   beat_t: 0..3;
   tag_t: 0..3;
   input_t: 0..DEPTH+1;
+  field_t: 0..15;
+  position_t: 0..LAST_POSITION+2;
   word_t: enum {EMPTY, LIVE, REPLAYED, SKP};
   replay_t: enum {OFF, PENDING, ACTIVE};
 
@@ -28,6 +48,7 @@ type
     numbered: boolean;
     seq: seq_t;
     entry: index_t;
+    split: boolean;
   end;
 
   read_r: record
@@ -42,6 +63,7 @@ type
     tag: tag_t;
     beat: beat_t;
     seq: seq_t;
+    split: boolean;
   end;
 
   ack_r: record
@@ -76,11 +98,12 @@ var
   -- SKP, slot input, Ack return
   skp_count: 0..SKP_INTERVAL;
   skp_due: boolean;
-  waiting: 0..2;
+  waiting: 0..QUEUE+GROUP;
   slot_ready: boolean;
   offered: 0..SLOTS;
   taken: 0..SLOTS;
   ack_line: array [0..ACK_DELAY-1] of ack_r;
+  headroom: field_t;
 
   -- lane stream checker
   started: boolean;
@@ -114,12 +137,29 @@ begin
 end;
 
 -- Entries that slot_ready and an empty flit need
-function room(): count_t;
+function room(): field_t;
 begin
-  if HEADROOM > 2 then
-    return HEADROOM;
+  if headroom > 2 | BUG = 10 then
+    return headroom;
   endif;
   return 2;
+end;
+
+function number_room(): 0..17;
+begin
+  if BUG = 8 then
+    return headroom + 2;
+  endif;
+  return room();
+end;
+
+-- Slots that may wait after an edge that sets slot_ready
+function ready_slots(): 0..QUEUE;
+begin
+  if REVISION = BASE then
+    return 1;
+  endif;
+  return READY_SLOTS;
 end;
 
 procedure free_oldest(count: count_t);
@@ -150,6 +190,9 @@ begin
     assert after_beat3 "SKP word inside a flit";
   case LIVE:
     assert isundefined(expect_seq) | expect_first "live beat before the replay ended";
+    if REVISION != BASE then
+      assert !word.split "data in the split position";
+    endif;
     if started & !isundefined(last_tag) then
       if last_beat = 3 then
         assert word.beat = 0 & word.tag = (last_tag + 1) % 4 "live beat lost or repeated";
@@ -202,10 +245,12 @@ begin
   endswitch;
 end;
 
-ruleset phy: boolean; offer: boolean; ack: input_t; nak: input_t do
+ruleset phy: boolean; offer: 0..GROUP; ack: input_t; nak: input_t; kind: 0..KINDS-1 do
 rule "clock edge"
-  (FREE_RETURN = 1 | (ack = DEPTH+1 & nak = DEPTH+1)) & (!offer | (slot_ready & offered < SLOTS))
+  (FREE_RETURN = 1 | (ack = DEPTH+1 & nak = DEPTH+1))
+  & (offer = 0 | (slot_ready & (FREE_RETURN = 1 | offered + offer <= SLOTS)))
   & (nak = DEPTH+1 | ((replay != ACTIVE | isundefined(restart_seq)) & isundefined(queued_seq)))
+  & (kind = 0 | (build.beat = 1 & waiting >= 4))
 ==>
 var
   take: boolean;
@@ -223,6 +268,9 @@ var
   completed: boolean;
   ack_seq: seq_t;
   nak_seq: seq_t;
+  filled: 0..4;
+  position: position_t;
+  idle_start: boolean;
 begin
   ack_seq := (oldest_seq + ack) % SEQS;
   nak_seq := (oldest_seq + nak) % SEQS;
@@ -279,6 +327,9 @@ begin
         word.kind := LIVE;
         word.tag := stage2.tag;
         word.beat := stage2.beat;
+        if REVISION != BASE then
+          word.split := stage2.split;
+        endif;
       else
         word.kind := EMPTY;
       endif;
@@ -297,7 +348,9 @@ begin
   returned.valid := false;
   if take & (word.kind = LIVE | word.kind = REPLAYED) then
     if word.beat = 3 then
-      if skp_count + 1 >= SKP_INTERVAL & SKP_INTERVAL != 0 then
+      if SKP_INTERVAL = 0 then
+        skp_count := 0;
+      elsif skp_count + 1 >= SKP_INTERVAL then
         skp_count := 0;
         skp_due := true;
       else
@@ -353,23 +406,58 @@ begin
   endif;
 
   -- Advance the live pipeline and number flits at beat 0
+  filled := 0;
+  idle_start := false;
   if advance then
     stage2 := stage1;
     if build.beat = 0 then
-      build.numbered := free >= 1 & (waiting > 0 | free >= room() | BUG = 2);
+      build.numbered := free >= 1 & ((waiting > 0 & BUG != 11) | free >= number_room() | BUG = 2);
+
+      -- Number the flit whenever slot_ready is set, because a group accepted
+      -- at this edge goes into its later beats even if N has just risen.
+      if REVISION = ECO2 & slot_ready & BUG != 9 then
+        build.numbered := true;
+      endif;
+
       if build.numbered then
+        assert free >= 1 "flit numbered with no free entry";
         build.seq := next_seq;
         build.entry := (oldest + allocated) % DEPTH;
         next_seq := (next_seq + 1) % SEQS;
         allocated := allocated + 1;
+      else
+        assert waiting = 0 "queued slot waits behind an idle flit";
+        assert offer = 0 "slot accepted at the start of an idle flit";
+        idle_start := true;
       endif;
     endif;
-    stage1 := build;
-    if build.numbered & waiting > 0 then
-      waiting := waiting - 1;
-      if FREE_RETURN = 0 then
-        taken := taken + 1;
+
+    -- Fill the beat's positions in order, stepping over the split slot
+    if REVISION != BASE then
+      build.split := false;
+      if build.numbered then
+        position := build.beat * 4;
+        for i: 0..3 do
+          if filled < waiting & position <= LAST_POSITION & position / 4 = build.beat then
+            if position = SPLIT & !(BUG = 7 & kind = 1) then
+              position := position + 1;
+            else
+              build.split := build.split | position = SPLIT;
+              filled := filled + 1;
+              position := position + 1;
+            endif;
+          endif;
+        endfor;
       endif;
+    endif;
+
+    stage1 := build;
+    if REVISION = BASE & build.numbered & waiting > 0 then
+      filled := 1;
+    endif;
+    waiting := waiting - filled;
+    if FREE_RETURN = 0 then
+      taken := taken + filled;
     endif;
     if build.beat = 3 then
       build.beat := 0;
@@ -436,15 +524,28 @@ begin
   endif;
 
   -- Slot input and registered ready
-  if offer then
-    waiting := waiting + 1;
-    offered := offered + 1;
-    if FREE_RETURN = 1 then
-      offered := 0;
-    endif;
+  if REVISION != BASE then
+    assert waiting <= QUEUE "slot queue overflow";
   endif;
-  slot_ready := replay = OFF & waiting <= 1 & free >= room();
+  waiting := waiting + offer;
+  if FREE_RETURN = 0 then
+    offered := offered + offer;
+  endif;
+  slot_ready := replay = OFF & waiting <= ready_slots() & free >= room();
+  if idle_start then
+    assert !slot_ready "slot_ready set over an idle flit";
+  endif;
   phy_q := phy;
+end;
+endruleset;
+
+-- Write N over the register port, which can land between any two edges
+ruleset value: 0..HEADROOM_WRITES do
+rule "write the headroom field"
+  REVISION = ECO2 & HEADROOM_WRITES > 0 & value != headroom
+==>
+begin
+  headroom := value;
 end;
 endruleset;
 
@@ -456,6 +557,9 @@ begin
   build.beat := 0;
   build.tag := 0;
   build.numbered := false;
+  if REVISION != BASE then
+    build.split := false;
+  endif;
   undefine stage1;
   stage1.valid := false;
   undefine stage2;
@@ -482,6 +586,7 @@ begin
   slot_ready := false;
   offered := 0;
   taken := 0;
+  headroom := HEADROOM;
   for i: 0..ACK_DELAY-1 do
     undefine ack_line[i];
     ack_line[i].valid := false;
@@ -503,7 +608,7 @@ begin
 end;
 
 invariant "no more than two slots wait"
-  waiting <= 2;
+  REVISION != BASE | waiting <= 2;
 
 liveness "slot_ready rises"
   slot_ready | offered = SLOTS | FREE_RETURN = 1;
