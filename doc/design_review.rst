@@ -170,9 +170,9 @@ A cover whose run still misses is marked open.
      - ``+test=headroom_hold``: N = 1 and N = 4 with the free count held
        at R and R + 1 and groups offered at every beat phase, latency
        checked at every accepted slot. Passes on the ECO 2 RTL and fails
-       on a bench copy that expects the base rule (more than N + 1 free). The
-       pipeline model's
-       seeded fault ``eco2_number_above_headroom`` is reported.
+       on a bench copy that expects the base rule (more than N + 1 free).
+       The pipeline model's seeded fault ``eco2_number_above_headroom``
+       is reported.
    * - E3
      - N = 0, 6 free, ``slot_ready`` high. N = 10 is written, and a group
        is accepted at the next edge on the old ready, while the packer
