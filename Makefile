@@ -99,10 +99,13 @@ route: grt
 # Timing and slew ECO on the routed database, with the wires extracted as
 # sign-off extracts them. It writes the routed database for the final
 # stage, unchanged where nothing needs repair. Its router pass costs as
-# much memory as the route stage's.
+# much memory as the route stage's. The repair is off unless
+# LLTX_ECO_REPAIR=1: in run 13 its router needed more than an hour for 40
+# changed cells and had not converged when it was stopped.
+LLTX_ECO_REPAIR ?= 0
 eco: route
 	@$(STAGE) eco $(RESULTS)/5_route.odb \
-	  'RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) DONT_USE_CELLS="$(HOLD_DONT_USE)" $(OPENROAD) -threads $(ROUTE_CORES) flow/eco.tcl' \
+	  'LLTX_ECO_REPAIR=$(LLTX_ECO_REPAIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) DONT_USE_CELLS="$(HOLD_DONT_USE)" $(OPENROAD) -threads $(ROUTE_CORES) flow/eco.tcl' \
 	  $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc flow/eco.tcl flow/eco_lib.tcl flow/setup.tcl flow/route_pre.tcl
 
 # Final database and GDS
