@@ -36,7 +36,9 @@ proc scan_next {net} {
   return ""
 }
 
-# Return the buffer input or port that carries a net on to a scan output
+# Return the buffer input or port that carries a net on to a scan output.
+# A buffer whose output also feeds logic is looked through, never moved,
+# since moving its input would hand that logic the new chain's tail.
 proc port_load {net port} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} {
@@ -46,9 +48,15 @@ proc port_load {net port} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      if {[port_load [[$inst findITerm Y] getNet] $port] ne ""} {
+      set output [[$inst findITerm Y] getNet]
+      set deeper [port_load $output $port]
+      if {$deeper eq ""} {
+        continue
+      }
+      if {[llength [$output getITerms]] + [llength [$output getBTerms]] == 2} {
         return $iterm
       }
+      return $deeper
     }
   }
   return ""

@@ -139,6 +139,16 @@ A record follows for each run that decided something.
      - 37,564 placed
      - `r09-macro-clock-branches`_
 
+   * - 13
+     - GDS and full sign-off
+     - +2.7 (sign-off, SS)
+     - 0.0
+     - +2.2 (sign-off, FF)
+     - 0
+     - 0 (router and deck)
+     - 36,341 placed
+     - `r10-closure`_
+
 .. _r01-first-placement: r01-first-placement.rst
 .. _r02-scan-enable: r02-scan-enable.rst
 .. _r03-first-clock-tree: r03-first-clock-tree.rst
@@ -148,3 +158,4 @@ A record follows for each run that decided something.
 .. _r07-macro-clock-gates: r07-macro-clock-gates.rst
 .. _r08-routing-probe: r08-routing-probe.rst
 .. _r09-macro-clock-branches: r09-macro-clock-branches.rst
+.. _r10-closure: r10-closure.rst
