@@ -221,6 +221,30 @@ buffered, and slew misses on 9 pins.
      - +4,618 / +4,709 / +4,758
      - +17.3 / +14.2 / +2.2
 
+The worst ten setup paths of run 13, one per endpoint, listed by
+``scripts/worst_paths.tcl`` from the final database with sign-off's SPEF,
+all start at the slot input's valid bit and end in the packer.
+No replay read path is among them.
+
+::
+
+   Worst max paths of mode func at the slow corner:
+      slack ps  startpoint                                         endpoint
+           2.7  u_slot_input.input_valid[0]$_SDFF_PN0_/QN          u_packer.beat_group[6].word[20]$_DFF_P_/D
+           6.1  u_slot_input.input_valid[0]$_SDFF_PN0_/QN          u_packer.beat_group[6].word[16]$_DFF_P_/D
+          12.4  u_slot_input.input_valid[0]$_SDFF_PN0_/QN          u_packer.beat_group[6].word[26]$_DFF_P_/D
+          13.0  u_slot_input.input_valid[0]$_SDFF_PN0_/QN          u_packer.beat_group[6].word[0]$_DFF_P_/D
+          13.9  u_slot_input.input_valid[0]$_SDFF_PN0_/QN          u_packer.beat_group[2].word[6]$_DFF_P_/D
+          14.6  u_slot_input.input_valid[0]$_SDFF_PN0_/QN          u_packer.beat_group[6].word[10]$_DFF_P_/D
+          17.1  u_slot_input.input_valid[0]$_SDFF_PN0_/QN          u_packer.carry[9]$_DFF_P_/D
+          17.4  u_slot_input.input_valid[0]$_SDFF_PN0_/QN          u_packer.beat_group[4].word[15]$_DFF_P_/D
+          18.8  u_slot_input.input_valid[0]$_SDFF_PN0_/QN          u_packer.beat_group[6].word[4]$_DFF_P_/D
+          19.7  u_slot_input.input_valid[0]$_SDFF_PN0_/QN          u_packer.beat_group[4].word[9]$_DFF_P_/D
+
+The script's worst hold path reads 3.8 ps at FF where sign-off reads
+2.2 ps on the same endpoint (``slot_data[471]`` to
+``u_slot_input.input_group[7].word[23]``); the difference was not traced.
+
 The netlist checks fail::
 
    fail registers: 18 of 4540 registers' next states differ from the synthesised netlist:
