@@ -192,8 +192,12 @@ Scan
 ====
 
 The block has 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of
-about equal length, 560 or 561 flops each (4,484 flops in all, with the
+about equal length, 566 or 567 flops each (4,535 flops in all, with the
 lockup latch in chain 7).
+The count includes the 16 spare flops, which hold no state of the design,
+and the copies of the replay read selects.
+Each chain is ordered by clock leaf after the clock tree is built, and
+each ``scan_out`` leaves through its own port buffer.
 To shift, set ``scan_en`` to 1 and pulse both clocks at 10 ns as described
 under Clocks.
 ``scan_en`` also opens every clock gate, so all flops shift.
