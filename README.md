@@ -12,7 +12,7 @@ runs/routed.png shows the routed GDS on M4 to M7, and runs/congestion.png the co
 The design is **not signed off**.
 The full sign-off run on run 13's GDS (the flow of commit 0c84981, recorded in runs/signoff.csv) ends with SIGNOFF FAIL: 23 checks pass, setup and hold pass in both modes at every corner, 9 pins miss the slew limit, and equivalence, RTL match and gate simulation fail on one wire that the flow's scan-chain reorder moved.
 That fault is corrected in the flow, and the corrected clock-tree stage passes equivalence, but the block has not been routed again with it (runs/r10-closure.rst).
-signoff/pending lists each open item with its figure.
+signoff/pending lists each open item with its figure; with it in place, a run of the failing groups (`--only equiv,rtl,gatesim,electrical,slack`) marks each of them open and passes slack.
 The table below gives each target against its measured figure and the run that measured it.
 
 | target | limit | measured | where |
