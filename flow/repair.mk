@@ -5,8 +5,9 @@
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
-# Timing. Global routing's estimate read +0.03 ps on the endpoint that
-# sign-off's extraction put at -44.7 ps (run 12), so setup is repaired to a
-# 45 ps margin.
+# Timing. On the critical path classes the global-route estimate reads up
+# to 57.7 ps more setup slack than sign-off's extraction at the 95th
+# percentile (run 12's netlist), so setup is repaired to a 60 ps margin.
+# Run 13 used 45 ps and reached +2.7 ps at sign-off.
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 45
+export SETUP_SLACK_MARGIN = 60

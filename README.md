@@ -51,7 +51,9 @@ Open, by class:
 
 - Logic: run 13's netlist differs from the design in one wire (18 registers) that the chain reorder after the tree moved. The reorder is corrected, and the corrected clock-tree stage passes equivalence; run 14 must route it.
 - Electrical: 9 pins over the 320 ps slew limit at SS (worst 361 ps). The ECO stage repairs them on the extracted wires, but its repair is off by default: its router took over an hour for 40 changed cells in run 13 and was stopped before it converged.
-- Run 13 repaired to a 45 ps setup margin; the correlation of estimate and extraction (runs/r10-closure.rst) calls for 60 ps.
+- Run 13 repaired to a 45 ps setup margin; the correlation of estimate and extraction (runs/r10-closure.rst) calls for 60 ps, which the committed flow now uses.
+
+The committed flow is therefore that of the next run (14): the corrected chain reorder and the 60 ps margin. `make` rebuilds from it, and its figures will replace run 13's in the table.
 
 The ECO revision (ECO 1, the split-slot rule, and ECO 2, the headroom field N) has its patches, benches, models and sign-off configurations (signoff/lltx_eco1.toml and signoff/lltx_eco2.toml), and its function checks pass; its layouts are not built yet.
 
