@@ -66,3 +66,96 @@ eco-synth-check: eco-sources
 
 clean-eco-sources:
 	rm -rf build/eco1 build/eco2 $(ECO_SYNTH)
+
+# ECO steps
+
+# Each step is resynthesized from its patched RTL with the base's flow
+# settings. The resynthesis also maps unchanged logic afresh (the CRC's
+# XOR trees come out in another order), and sign-off's equivalence could
+# not decide such registers against the routed logic. The step's netlist,
+# its files.synth, is therefore the start netlist with the changed
+# registers' logic taken from the resynthesis (flow/eco_patch.py), and an
+# own check compares it with the resynthesis on random patterns. The same
+# script then patches the step's start database to that netlist, the
+# changed nets are routed with every other wire held (flow/eco_route.tcl),
+# and the flow's last stage writes the final database and GDS.
+ECO_PYTHON := openroad -python -exit -threads 1
+ECO_ROUTE_THREADS ?= 4
+
+# $(1) step, $(2) start netlist, $(3) start database, $(4) stage that makes the
+# start database, $(5) stage that makes the start netlist
+define eco_step
+.PHONY: $(1)-synth $(1)-netlist $(1)-patch $(1)-route $(1)-final $(1)
+$(1)-synth: build/$(1)/sources.done
+	@$(STAGE) $(1)-synth build/$(1)/synth/resynth.v \
+	  'rm -rf build/$(1)/synthflow && cd build/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/$(1)/synthflow DONT_USE_CELLS="$(SYNTH_DONT_USE)" LLTX_RTL="$(LLTX_RTL)" do-yosys-canonicalize do-yosys > synth.log 2>&1 && mkdir -p synth && cp synthflow/results/asap7/lltx/base/1_2_yosys.v synth/resynth.v' \
+	  $$(addprefix build/$(1)/,$(LLTX_RTL)) flow/config.mk $(SDC)
+
+$(1)-netlist: $(1)-synth $(5)
+	@$(STAGE) $(1)-netlist build/$(1)/synth/1_2_yosys.v \
+	  'ECO_STEP=$(1)n ECO_BASE_NETLIST=$(2) ECO_NEW_NETLIST=build/$(1)/synth/resynth.v ECO_START_ODB=$(2) ECO_OUT_ODB=build/$(1)/synth/1_2_yosys.v ECO_NETS=/dev/null ECO_REPORT=build/$(1)/synth/patch.rpt ECO_SCRIPT=flow/eco_patch.py $(ECO_PYTHON) flow/eco_patch.py > build/$(1)/synth/patch.log 2>&1 && ECO_CHECK=1 ECO_STEP=check ECO_BASE_NETLIST=build/$(1)/synth/1_2_yosys.v ECO_NEW_NETLIST=build/$(1)/synth/resynth.v ECO_START_ODB=build/$(1)/synth/1_2_yosys.v ECO_OUT_ODB=none ECO_NETS=none ECO_REPORT=none $(ECO_PYTHON) flow/eco_patch.py | grep "^eco_patch"' \
+	  build/$(1)/synth/resynth.v $(2) flow/eco_patch.py
+
+$(1)-patch: $(1)-netlist $(4)
+	@mkdir -p build/$(1)/layout
+	@$(STAGE) $(1)-patch build/$(1)/layout/patched.odb \
+	  'ECO_STEP=$(1) ECO_BASE_NETLIST=$(2) ECO_NEW_NETLIST=build/$(1)/synth/1_2_yosys.v ECO_START_ODB=$(3) ECO_OUT_ODB=build/$(1)/layout/patched.odb ECO_NETS=build/$(1)/layout/nets.txt ECO_REPORT=build/$(1)/layout/patch.rpt ECO_SCRIPT=flow/eco_patch.py $(ECO_PYTHON) flow/eco_patch.py > build/$(1)/layout/patch.log 2>&1 && grep "^eco_patch" build/$(1)/layout/patch.log' \
+	  build/$(1)/synth/1_2_yosys.v $(2) $(3) flow/eco_patch.py
+
+$(1)-route: $(1)-patch
+	@$(STAGE) $(1)-route build/$(1)/flow/results/asap7/lltx/base/5_route.odb \
+	  'mkdir -p build/$(1)/flow/results/asap7/lltx/base && cp build/flow/outline.mk build/$(1)/flow/ && cp $(RESULTS)/5_route.sdc build/$(1)/flow/results/asap7/lltx/base/5_route.sdc && ECO_ROUTE_INPUT=build/$(1)/layout/patched.odb ECO_ROUTE_NETS=build/$(1)/layout/nets.txt ECO_ROUTE_OUTPUT=build/$(1)/flow/results/asap7/lltx/base/5_route.odb ECO_ROUTE_WORK=build/$(1)/layout/route ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(OPENROAD) -threads $(ECO_ROUTE_THREADS) flow/eco_route.tcl > build/$(1)/layout/route.log 2>&1 && grep "^ECO route" build/$(1)/layout/route.log' \
+	  build/$(1)/layout/patched.odb build/$(1)/layout/nets.txt flow/eco_route.tcl flow/eco_route_lib.tcl
+
+$(1)-final: $(1)-route
+	@$(STAGE) $(1)-final build/$(1)/layout/6_final.gds \
+	  '$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/$(1)/flow DONT_USE_CELLS="$(HOLD_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > build/$(1)/layout/final.log 2>&1 && cp build/$(1)/flow/results/asap7/lltx/base/6_final.odb build/$(1)/flow/results/asap7/lltx/base/6_final.gds build/$(1)/layout/' \
+	  build/$(1)/flow/results/asap7/lltx/base/5_route.odb flow/config.mk flow/final_pre.tcl
+
+$(1): $(1)-final
+endef
+$(eval $(call eco_step,eco1,$(RESULTS)/1_2_yosys.v,$(RESULTS)/6_final.odb,final,synth))
+$(eval $(call eco_step,eco2,build/eco1/synth/1_2_yosys.v,build/eco1/layout/6_final.odb,eco1,eco1-netlist))
+
+.PHONY: eco-synth eco-layout
+eco-synth: eco1-synth eco2-synth
+eco-layout: eco1 eco2
+
+# Macros and the power grid of each step against its start database. The
+# frozen table of sign-off covers ports, pins, outline and clock tree.
+define eco_frozen_check
+.PHONY: $(1)-frozen $(1)-frozen-bad
+$(1)-frozen: $(1)
+	FROZEN_ODB=$(2) FROZEN_DUMP=build/$(1)/layout/frozen_start.txt $(OPENROAD) scripts/eco_frozen.tcl
+	FROZEN_ODB=build/$(1)/layout/6_final.odb FROZEN_DUMP=build/$(1)/layout/frozen_final.txt $(OPENROAD) scripts/eco_frozen.tcl
+	@if cmp -s build/$(1)/layout/frozen_start.txt build/$(1)/layout/frozen_final.txt; then \
+	  echo "frozen: $(1): macros and supply shapes equal their start"; \
+	else \
+	  diff build/$(1)/layout/frozen_start.txt build/$(1)/layout/frozen_final.txt | head -10; \
+	  echo "frozen: FAIL $(1): macros or supply shapes differ from the start"; exit 1; \
+	fi
+
+# Show that the check fails on a damaged copy
+$(1)-frozen-bad: $(1)-frozen
+	FROZEN_DAMAGE=1 FROZEN_ODB=build/$(1)/layout/6_final.odb FROZEN_DUMP=build/$(1)/layout/frozen_damaged.txt $(OPENROAD) scripts/eco_frozen.tcl
+	@if cmp -s build/$(1)/layout/frozen_start.txt build/$(1)/layout/frozen_damaged.txt; then \
+	  echo "frozen: $(1): the check passed a damaged copy"; exit 1; \
+	else \
+	  echo "frozen: $(1): the check fails on the damaged copy, as it must"; \
+	fi
+endef
+$(eval $(call eco_frozen_check,eco1,$(RESULTS)/6_final.odb))
+$(eval $(call eco_frozen_check,eco2,build/eco1/layout/6_final.odb))
+
+# Show that the netlist check fails on a wrong pair: ECO 1's netlist
+# against ECO 2's resynthesis
+.PHONY: eco-netlist-check-bad
+eco-netlist-check-bad: eco1-netlist eco2-netlist
+	@if ECO_CHECK=1 ECO_STEP=check ECO_BASE_NETLIST=build/eco1/synth/1_2_yosys.v ECO_NEW_NETLIST=build/eco2/synth/resynth.v \
+	  ECO_START_ODB=build/eco1/synth/1_2_yosys.v ECO_OUT_ODB=none ECO_NETS=none ECO_REPORT=none \
+	  $(ECO_PYTHON) flow/eco_patch.py > build/eco2/synth/check_bad.log 2>&1; then \
+	  echo "eco: the netlist check passed ECO 1's netlist against ECO 2's resynthesis"; exit 1; \
+	else \
+	  grep "^eco_patch" build/eco2/synth/check_bad.log | grep -v "read \|signature" | head -3; \
+	  echo "eco: the netlist check fails on a wrong pair, as it must"; \
+	fi
