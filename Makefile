@@ -177,17 +177,20 @@ early: place
 ci:
 	bash scripts/ci.sh
 
-# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC.
-# Each corner is written in a session of its own, so that no view takes
-# another corner's delays.
-VIEWS := build/views
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC,
+# for the base and the ECO revision
+VIEWS_BASE := build/views/base
+VIEWS_ECO := build/views/eco
+ECO_LAYOUT := build/eco2/layout
 
-.PHONY: views
-views: final
-	for corner in slow typical fast; do \
-	  RESULTS_DIR=$(RESULTS) VIEW_DIR=$(VIEWS) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
-	done
-	cp constraints/*.sdc $(VIEWS)/
+.PHONY: views views-base views-eco
+views: views-base views-eco
+
+views-base: final
+	RESULTS_DIR=$(RESULTS) VIEW_DIR=$(VIEWS_BASE) flow/views.sh
+
+views-eco: $(ECO_LAYOUT)/6_final.odb
+	RESULTS_DIR=$(ECO_LAYOUT) VIEW_DIR=$(VIEWS_ECO) flow/views.sh
 
 # Pictures for the run records: congestion at global routing, the cells of
 # the final database by unit, and the routed GDS on M4 to M7

@@ -212,8 +212,12 @@ Only the shift mode is timed as a test mode.
 Hand-off views
 ==============
 
-``make views`` builds the views of a revision from its routed database.
-The base, ECO 1 and ECO 2 revisions are each delivered with all six.
+``make views`` builds the views of the base revision (``views-base``) and
+of the ECO revision, which carries both ECOs (``views-eco``), from their
+routed databases.
+The LEF, Liberty and SDC views are also committed under ``views/base`` and
+``views/eco``, and sign-off holds each equal to a fresh build.
+The GDS, SPEF and netlist are built by ``make`` and not committed.
 
 .. list-table::
    :header-rows: 1
@@ -227,19 +231,69 @@ The base, ECO 1 and ECO 2 revisions are each delivered with all six.
        cells, and their LEF abstract is their only physical view.
    * - LEF
      - Abstract with the outline, the signal pins on M4 to M7, the supply
-       pins on M8 and M9, and an obstruction on M1 to M7
+       pins on M8 and M9, and an obstruction on M1 to M7 over the whole
+       block
    * - Liberty
      - Timing model at the SS, TT and FF corners, each written in a session
-       with only that corner loaded and from constraints without the port
-       driver on the clock, so that no arc carries the clock driver's delay
+       with only that corner loaded and from the ``func`` constraints
+       without any port driving cell, so that no arc carries a driver's
+       delay. The SDC's 5% and 10% derates are in the arcs. The SRAM has
+       only a typical view, so its timing is the same at every corner.
    * - Netlist
      - Final Verilog with the scan chains, the clock tree and the repair
-       cells
+       cells, without fill, tap and decap cells
    * - SPEF
-     - Parasitics of the routed block at each corner
+     - Parasitics of the routed block, one file a corner. The kit has one
+       extraction rule set, so the three files hold the same values.
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
+     - Constraints of the ``func`` and ``shift`` modes as written from the
+       routed block. Their port budgets refer to the mean clock arrival at
+       internal port registers, so they serve flat timing with the netlist,
+       not timing against the Liberty model.
 
+
+Revisions
+=========
+
+Two revisions ship.
+The base revision is the block as signed off before the ECOs.
+The ECO revision carries ECO 1, the split-slot rule, and ECO 2, the replay
+headroom field N, built in that order on the base's routed database.
+Both have the same outline, pins, pin order, macros, power grid and clock
+tree, so the ECO revision drops into the same place and the same chip
+routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Base
+     - ECO revision
+   * - Ports
+     - as in the Gurla-LLTX Interface
+     - unchanged
+   * - Split slot (position 7)
+     - carries a 12-byte slot when one reaches it
+     - always idle; a 12-byte slot that reaches position 7 goes to
+       position 8
+   * - MODE[7:4]
+     - reserved, reads 0, ignores writes
+     - N, the replay headroom, reset to 0 by the core reset alone
+   * - ``slot_ready`` threshold
+     - at least 2 free replay entries
+     - at least R free entries, R the larger of N and 2
+   * - Empty flit numbering
+     - while more than 1 entry is free
+     - while at least R entries are free, or ``slot_ready`` was high at
+       the accepting edge
+   * - Registers
+     - 4,519 design flops, 35 of them copies of the replay read selects,
+       and 16 spare flops
+     - 4 spare flops of the MODE group hold N; 12 spare flops remain
+   * - Scan chains
+     - 8 chains of 566 or 567 flops
+     - unchanged, with the N flops in the spare flops' places
 
 What the block needs from the arbiter
 =====================================

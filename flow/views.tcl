@@ -1,16 +1,16 @@
-# Hand-off views of one corner
+# Hand-off timing model of one corner
 
-source flow/setup.tcl
-set corner $::env(VIEW_CORNER)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results $::env(RESULTS_DIR)
 set views $::env(VIEW_DIR)
-file mkdir $views
+set corner $::env(VIEW_CORNER)
 
-# Read this corner's Liberty alone, so that its view gets its own delays
+# Read this corner's Liberty alone. With several corners loaded, the fast
+# model took the slow clock-to-output. The SRAM has a typical view only.
 suppress_message STA 1212
 suppress_message STA 1140
-set tag [dict get {slow SS typical TT fast FF} $corner]
 foreach flavor {LVT SLVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_${tag}_nldm_*.lib*]] {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_${corner}_nldm_*.lib*]] {
     if {![string match {*DFFHQN[HV]*} $lib]} {
       read_liberty $lib
     }
@@ -18,19 +18,46 @@ foreach flavor {LVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 
-# Read the routed block, its parasitics and the functional constraints
 read_db $results/6_final.odb
-read_spef $results/6_final.spef
+read_spef $views/lltx_$corner.spef
+
+# Read the functional constraints without their port drivers.
+# write_timing_model counts the clock port's driver into every arc, and the
+# top gives each input its own driver.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc constraints/lltx_func.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 
-# Write the timing view; the slow session also writes the corner-free views
-write_timing_model -library_name lltx_$corner $views/lltx_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/lltx.lef
-  write_verilog $views/lltx.v
-  write_sdc -no_timestamp $views/lltx_func.sdc
-  file copy -force $results/6_final.spef $views/lltx.spef
-  file copy -force $results/6_final.gds $views/lltx.gds
+set model $views/lltx_$corner.lib
+write_timing_model -library_name lltx_$corner -cell_name lltx $model
+
+# Turn the supply ports into supply pins, which the model writes as plain
+# inputs, and put the generator at the top
+set file [open $model]
+set text [read $file]
+close $file
+regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> volts
+set supplies {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set type [[$bterm getNet] getSigType]
+  if {$type ni {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set pg_type [dict get {POWER primary_power GROUND primary_ground} $type]
+  set pin "    pin(\"$name\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}\n"
+  set pg_pin "    pg_pin(\"$name\") \{\n      pg_type : $pg_type;\n      voltage_name : $name;\n    \}\n"
+  if {[string first $pin $text] < 0} {
+    error "views: supply port $name is not in the model as expected"
+  }
+  set text [string map [list $pin $pg_pin] $text]
+  append supplies [format "  voltage_map (%s, %s);\n" $name [expr {$type eq "POWER" ? $volts : "0.0"}]]
 }
-puts "Wrote the $corner views to $views"
+regsub {(nom_voltage\s*:[^\n]*\n)} $text "\\1$supplies" text
+set file [open $model w]
+puts -nonewline $file "/* Written by flow/views.tcl */\n$text"
+close $file
+puts "views: wrote $model"
