@@ -4,16 +4,16 @@ lltx,bench_flit_cycles,4
 lltx,bench_latency_cycles,8
 lltx,bench_workload_end_ns,3917.4
 lltx,bench_workload_start_ns,153.4
-lltx,cell_area_um2,5569.75
+lltx,cell_area_um2,5633.22
 lltx,core_area_um2,43584.7
 lltx,die_area_um2,44510.3
 lltx,excepted_endpoints,160
 lltx,exceptions,18
-lltx,hold_slack_ns,0.002221
+lltx,hold_slack_ns,0.002767
 lltx,max_delays_ns,10.941
 lltx,period_ns,0.941
-lltx,power_mw,43.167
-lltx,setup_slack_ns,0.002712
+lltx,power_mw,43.3575
+lltx,setup_slack_ns,0.024688
 lltx,synth_cells,30957
 lltx,timed_endpoints,24646
-lltx,wire_length_um,858736
+lltx,wire_length_um,859044
