@@ -149,6 +149,16 @@ A record follows for each run that decided something.
      - 36,341 placed
      - `r10-closure`_
 
+   * - 14
+     - GDS and full sign-off, SIGNOFF PASS
+     - +24.7 (sign-off, SS)
+     - 0.0
+     - +2.8 (sign-off, FF)
+     - 0
+     - 0 (router and deck)
+     - 36,815 placed
+     - `r11-signoff-pass`_
+
 .. _r01-first-placement: r01-first-placement.rst
 .. _r02-scan-enable: r02-scan-enable.rst
 .. _r03-first-clock-tree: r03-first-clock-tree.rst
@@ -159,3 +169,4 @@ A record follows for each run that decided something.
 .. _r08-routing-probe: r08-routing-probe.rst
 .. _r09-macro-clock-branches: r09-macro-clock-branches.rst
 .. _r10-closure: r10-closure.rst
+.. _r11-signoff-pass: r11-signoff-pass.rst

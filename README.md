@@ -6,38 +6,38 @@ It is built flat in ASAP7 for 1.0625 GHz (941 ps) at the SS corner, with ten 64x
 
 ![Routed block](runs/layout.png)
 
-Cells of the routed block from run 13, by unit: the slot input (orange) and packer (yellow) at the west end, the encoder's stage registers (green) around its XOR trees, the replay buffer (blue), the lane register (magenta) along the east edge, the register port (red), other logic in gray, the ECO spare cells in black beside the MODE register (east) and the pointer and ready logic (west), and the ten SRAMs in dark gray.
+Cells of the routed block from run 14, by unit: the slot input (orange) and packer (yellow) at the west end, the encoder's stage registers (green) around its XOR trees, the replay buffer (blue), the lane register (magenta) along the east edge, the register port (red), other logic in gray, the ECO spare cells in black beside the MODE register (east) and the pointer and ready logic (west), and the ten SRAMs in dark gray.
 runs/routed.png shows the routed GDS on M4 to M7, and runs/congestion.png the congestion at global routing.
 
-The design is **not signed off**.
-The full sign-off run on run 13's GDS (the flow of commit 0c84981, recorded in runs/signoff.csv) ends with SIGNOFF FAIL: 23 checks pass, setup and hold pass in both modes at every corner, 9 pins miss the slew limit, and equivalence, RTL match and gate simulation fail on one wire that the flow's scan-chain reorder moved.
-That fault is corrected in the flow, and the corrected clock-tree stage passes equivalence, but the block has not been routed again with it (runs/r10-closure.rst).
-signoff/pending lists each open item with its figure; with it in place, a run of the failing groups (`--only equiv,rtl,gatesim,electrical,slack`) marks each of them open and passes slack.
-The table below gives each target against its measured figure and the run that measured it.
+Two revisions ship: the base, and the ECO revision, which carries ECO 1 (the split-slot rule) and ECO 2 (the replay headroom field N) built in that order on the base's routed database.
+doc/integration.rst gives how they differ at the ports and registers.
+
+The base is **signed off**: the full sign-off run on run 14's GDS (the flow of commit a0778e6, recorded in runs/signoff.csv) ends with SIGNOFF PASS, 28 checks passed and nothing pending (runs/r11-signoff-pass.rst).
+The table gives each target of the base against its measured figure and the run that measured it.
 
 | target | limit | measured | where |
 |---|---|---|---|
-| Setup with 5% OCV and 30 ps uncertainty, extracted | 941 ps, slack >= 0 | func +2.7 ps (SS), +239.5 ps (TT), +342.4 ps (FF); shift +4.6 ns | run 13 (0c84981), sign-off slack |
-| Hold, 8 ps uncertainty, extracted | slack >= 0 | +17.3 ps (SS), +14.2 ps (TT), +2.2 ps (FF), in both modes | run 13 (0c84981), sign-off slack |
-| Slew at SS | at most 320 ps | 9 pins over, worst 361 ps (open) | run 13, sign-off electrical |
-| Equivalence, RTL match, gate simulation | pass | 18 of 4,540 registers differ (open, one moved wire) | run 13, sign-off equiv, rtl and gatesim |
+| Setup with 5% OCV and 30 ps uncertainty, extracted | 941 ps, slack >= 0 | func +24.7 ps (SS), +244.5 ps (TT), +314.4 ps (FF); shift +4.62 / +4.71 / +4.76 ns; TNS 0 | run 14 (a0778e6), sign-off slack |
+| Hold, 8 ps uncertainty, extracted | slack >= 0 | +20.7 ps (SS), +11.8 ps (TT), +2.8 ps (FF), in both modes | run 14, sign-off slack |
+| Slew, capacitance | at most 320 ps, Liberty limits | 0 pins over; worst slew 302.5 ps at SS | run 14, sign-off electrical |
+| Equivalence, RTL match, gate simulation | pass | pass (4,540 registers) | run 14, sign-off equiv, rtl and gatesim |
 | Throughput | at most 4.0 cycles a flit | 4.000, and 14 slots in every full-load flit | sign-off bench, `+test=workload` and `+test=full_load` |
 | Latency, slot input register to last lane beat | at most 9 cycles | 8, and at most 9 at every accepted slot of every run | sign-off bench and goal |
-| Size | ceiling 62,000 synthesized cells | 30,957 synthesized, 36,341 placed | run 13, sign-off size and placement |
-| ECO spare cells | 8 flops and a few dozen gates in each of two places | 2 x (8 flops + 32 gates), within 5.7 and 2.5 um of their registers at placement | run 13, `make check-floorplan` |
-| SLVT share | at most 32% of cells | 0.70% | run 13, `make check-slvt` |
-| Utilization | 46% at the floorplan | 47.1% with scan flops and taps; 48.9% routed | run 13, `make check-floorplan` and sign-off placement |
-| Die area | 44,505 to 44,515 um2 | 44,510 um2 (258.39 x 172.26 um) | run 13, sign-off goals |
-| Clock | port registers within 47 ps of the mean, clock slew at TT at most 60 ps | 30.6 ps at SS, 51.3 ps slew; register skew 61 ps and insertion 341 ps at SS (sign-off) | run 13, sign-off clocks |
-| Port delays | 330 to 470 ps, 4 ns on the register port | sign-off sdc and constrained pass | run 13 |
-| Signals M1 to M7, power on M8 and M9 | no router marker, open or short | 0, 0 and 0; 858,740 um of signal wire | run 13, sign-off routing |
-| DRC (sign-off deck) | no marker in the judged rules | 0 | run 13, sign-off drc |
-| LVS (traced; the kit has no LVS deck) | no open or short | passes | run 13, sign-off lvs |
-| Static IR drop | at most 3% per rail | VDD 0.82%, VSS 0.76% | run 13, sign-off ir |
-| Power, workload at TT | | 43.17 mW | run 13, sign-off power |
+| Size | ceiling 62,000 synthesized cells | 30,957 synthesized, 36,815 placed | run 14, sign-off size and placement |
+| ECO spare cells | 8 flops and a few dozen gates in each of two places | 2 x (8 flops + 32 gates), within 5.7 and 2.5 um of their registers at placement | run 14, `make check-floorplan` |
+| SLVT share | at most 32% of cells | 0.87% | run 14, `make check-slvt` |
+| Utilization | 46% at the floorplan | 47.1% with scan flops and taps; 49.1% routed | run 14, `make check-targets` and sign-off placement |
+| Die area | 44,505 to 44,515 um2 | 44,510 um2 (258.39 x 172.26 um) | run 14, sign-off goals |
+| Clock | port registers within 47 ps of the mean, clock slew at TT at most 60 ps | 28.7 ps at SS, 48.6 ps slew; register skew 56 ps and insertion 336 ps at SS (sign-off) | run 14, sign-off clocks |
+| Port delays | 330 to 470 ps, 4 ns on the register port | sign-off sdc and constrained pass | run 14 |
+| Signals M1 to M7, power on M8 and M9 | no router marker, open or short | 0, 0 and 0; 859,044 um of signal wire | run 14, sign-off routing |
+| DRC (sign-off deck) | no marker in the judged rules | 0 | run 14, sign-off drc |
+| LVS (traced; the kit has no LVS deck) | no open or short | passes | run 14, sign-off lvs |
+| Static IR drop | at most 3% per rail | VDD 0.76%, VSS 0.75% | run 14, sign-off ir |
+| Power, workload at TT | | 43.36 mW | run 14, sign-off power |
 | Coverage of lines and branches | at least 90% | 100% and 100% | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 more | 30 of 30, 20 of 20 | sign-off mutants |
-| Own checks (scan shift, four-state reset, SLVT, targets) | pass | all pass | run 13, `make checks` |
+| Own checks (scan shift, four-state reset, SLVT, targets) | pass | all pass | run 14, `make checks` |
 
 ## Status
 
@@ -45,17 +45,13 @@ RTL freeze is declared: an RTL change needs a reason from a report, a review or 
 The two changes since freeze came from review findings R9 and R10 (doc/design_review.rst).
 The outline that freeze fixes is a die of 258.39 x 172.26 um (44,510 um2), with the core 1.08 um inside it on every side, and it is unchanged.
 
-Closed: the specification and review table, the Murphi models of the replay protocol, the reference model, the RTL, the testbench (twelve runs, 100% line and branch coverage, all mutants caught), the constraints for both modes, the flow to GDS, setup and hold at sign-off (run 13), the scan output buffers, and sign-off's function, layout, decks, clocks, constraints, power and IR checks on the routed block.
+Closed: the specification and review table, the Murphi models of the replay protocol, the reference model, the RTL, the testbench (twelve runs, 100% line and branch coverage, all mutants caught), the constraints for both modes, the flow to GDS, and the base's sign-off (run 14), with review item R6 (hold in both modes).
 
-Open, by class:
+Known weaknesses: `scripts/worst_paths.tcl` loads both corners in one session, and its hold list at FF (-6.1 ps on a `slot_data` input) disagrees with sign-off, which times one corner a session and passes; only its setup list is used.
+The ECO stage's repair on the routed database (`LLTX_ECO_REPAIR=1`) is not needed by run 14 and has not been shown to converge.
 
-- Logic: run 13's netlist differs from the design in one wire (18 registers) that the chain reorder after the tree moved. The reorder is corrected, and the corrected clock-tree stage passes equivalence; run 14 must route it.
-- Electrical: 9 pins over the 320 ps slew limit at SS (worst 361 ps). The ECO stage repairs them on the extracted wires, but its repair is off by default: its router took over an hour for 40 changed cells in run 13 and was stopped before it converged.
-- Run 13 repaired to a 45 ps setup margin; the correlation of estimate and extraction (runs/r10-closure.rst) calls for 60 ps, which the committed flow now uses.
-
-The committed flow is therefore that of the next run (14): the corrected chain reorder and the 60 ps margin. `make` rebuilds from it, and its figures will replace run 13's in the table.
-
-The ECO revision (ECO 1, the split-slot rule, and ECO 2, the headroom field N) has its patches, benches, models and sign-off configurations (signoff/lltx_eco1.toml and signoff/lltx_eco2.toml), and its function checks pass; its layouts are not built yet.
+The ECO revision has its patches, benches, models and sign-off configurations (signoff/lltx_eco1.toml and signoff/lltx_eco2.toml), and its function checks pass.
+Its netlists are built (`make eco2-netlist`), and its layouts are being built on run 14's database; neither step is signed off yet.
 
 runs/index.rst lists every run and what it decided.
 
