@@ -91,12 +91,11 @@ A cover whose run still misses is marked open.
      - medium
      - The flow repairs with ``scan_en`` free, and only the sign-off modes
        set it.
-     - Sign-off timing of run 13's routed block in the shift mode: hold
-       +17.3 ps at SS, +14.2 ps at TT and +2.2 ps at FF, with the chains
-       ordered by clock leaf after the tree and 1,731 hold buffers there
-       (run 12 missed by up to 10.6 ps after 3,439). Passes, but run 13's
-       netlist differs from the design by one wire that the chain reorder
-       moved, so the item stays open until run 14 repeats it.
+     - Sign-off timing of run 14's routed block in both modes: hold
+       +20.7 ps at SS, +11.8 ps at TT and +2.8 ps at FF, with the chains
+       ordered by clock leaf after the tree and 1,719 hold buffers there
+       (run 12 missed by up to 10.6 ps after 3,439), and the netlist
+       equivalent to the design. Closed with run 14.
    * - R7
      - Ends of 30 um and five macro pitches of 43.25 um make 276 um
        against a 270 um core.
