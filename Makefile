@@ -202,7 +202,7 @@ pictures: final
 
 # Full sign-off of the routed block and the project's own checks
 .PHONY: signoff
-signoff: final
+signoff: final views-base
 	@mkdir -p build
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -v > build/signoff.log 2>&1; status=$$?; \
 	  tail -40 build/signoff.log; \

@@ -65,3 +65,16 @@ reason = "write data bits 31:16 reach only reserved register bits, which ignore 
 what = "constant_output"
 names = ["cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[31]"]
 reason = "read data bits 31:24 are set only by the ID register, whose value has these bits at 0"
+
+# Committed hand-off views, held equal to a fresh `make views-base`
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/views/base/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/views/base/*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.sdc"
+built = "build/views/base/*.sdc"
