@@ -80,7 +80,8 @@ clean-eco-sources:
 # changed nets are routed with every other wire held (flow/eco_route.tcl),
 # and the flow's last stage writes the final database and GDS.
 ECO_PYTHON := openroad -python -exit -threads 1
-ECO_ROUTE_THREADS ?= 4
+ECO_ROUTE_THREADS := 12
+ECO_ROUTE_END_ITER ?= 16
 
 # $(1) step, $(2) start netlist, $(3) start database, $(4) stage that makes the
 # start database, $(5) stage that makes the start netlist
@@ -104,7 +105,7 @@ $(1)-patch: $(1)-netlist $(4)
 
 $(1)-route: $(1)-patch
 	@$(STAGE) $(1)-route build/$(1)/flow/results/asap7/lltx/base/5_route.odb \
-	  'mkdir -p build/$(1)/flow/results/asap7/lltx/base && cp build/flow/outline.mk build/$(1)/flow/ && cp $(RESULTS)/5_route.sdc build/$(1)/flow/results/asap7/lltx/base/5_route.sdc && ECO_ROUTE_INPUT=build/$(1)/layout/patched.odb ECO_ROUTE_NETS=build/$(1)/layout/nets.txt ECO_ROUTE_OUTPUT=build/$(1)/flow/results/asap7/lltx/base/5_route.odb ECO_ROUTE_WORK=build/$(1)/layout/route ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(OPENROAD) -threads $(ECO_ROUTE_THREADS) flow/eco_route.tcl > build/$(1)/layout/route.log 2>&1 && grep "^ECO route" build/$(1)/layout/route.log' \
+	  'mkdir -p build/$(1)/flow/results/asap7/lltx/base && cp build/flow/outline.mk build/$(1)/flow/ && cp $(RESULTS)/5_route.sdc build/$(1)/flow/results/asap7/lltx/base/5_route.sdc && ECO_ROUTE_INPUT=build/$(1)/layout/patched.odb ECO_ROUTE_NETS=build/$(1)/layout/nets.txt ECO_ROUTE_OUTPUT=build/$(1)/flow/results/asap7/lltx/base/5_route.odb ECO_ROUTE_WORK=build/$(1)/layout/route ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) $(OPENROAD) -threads $(ECO_ROUTE_THREADS) flow/eco_route.tcl > build/$(1)/layout/route.log 2>&1 && grep "^ECO route" build/$(1)/layout/route.log' \
 	  build/$(1)/layout/patched.odb build/$(1)/layout/nets.txt flow/eco_route.tcl flow/eco_route_lib.tcl
 
 $(1)-final: $(1)-route

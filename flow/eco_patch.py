@@ -395,6 +395,7 @@ placement_hint = {}
 changed_nets = set()
 lost_loads = []
 reconnected = []
+intents = {}
 role = {}         # new gate -> base gate that now realizes it
 role_of_base = {}  # base gate -> new gate
 built = {}        # new net -> database net
@@ -418,7 +419,7 @@ def distance(a, b):
 
 
 def rewire(iterm, net):
-    # Reconnect a load pin, keeping the buffers that serve it alone
+    # Plan to reconnect a load pin, keeping the buffers that serve it alone
     if dry:
         return
     point = iterm
@@ -433,17 +434,48 @@ def rewire(iterm, net):
         if driver[0].getInst().getName().startswith(("input", "output")):
             break
         point = driver[0].getInst().findITerm("A")
-    old = point.getNet()
-    if old is not None and old.getName() == net.getName():
-        return
-    if old is not None:
-        changed_nets.add(old.getName())
-        lost_loads.append(old)
-        point.disconnect()
-    point.connect(net)
-    changed_nets.add(net.getName())
     rewired_insts.add(point.getInst().getName())
-    reconnected.append(point)
+    intents[(point.getInst().getName(), point.getMTerm().getName())] = (point, net)
+
+
+def apply_rewires():
+    # Move a whole buffer tree where every load of a buffer takes the same
+    # net, so that the repair's buffering is kept; then reconnect the pins
+    lifted = True
+    while lifted:
+        lifted = False
+        by_net = defaultdict(list)
+        for key, (point, net) in intents.items():
+            if point.getNet() is not None:
+                by_net[point.getNet().getName()].append(key)
+        for name, keys in by_net.items():
+            current = block.findNet(name)
+            drivers = [i for i in current.getITerms() if i.isOutputSignal()]
+            loads = [i for i in current.getITerms() if i.isInputSignal()]
+            if len(drivers) != 1 or current.getBTerms() or len(loads) != len(keys):
+                continue
+            buffer = drivers[0].getInst()
+            if not is_buffer(buffer.getMaster().getName()) or buffer.getName().startswith(("input", "output")):
+                continue
+            targets = {intents[key][1].getName() for key in keys}
+            if len(targets) != 1:
+                continue
+            net = intents[keys[0]][1]
+            for key in keys:
+                del intents[key]
+            intents[(buffer.getName(), "A")] = (buffer.findITerm("A"), net)
+            lifted = True
+    for point, net in intents.values():
+        old = point.getNet()
+        if old is not None and old.getName() == net.getName():
+            continue
+        if old is not None:
+            changed_nets.add(old.getName())
+            lost_loads.append(old)
+            point.disconnect()
+        point.connect(net)
+        changed_nets.add(net.getName())
+        reconnected.append(point)
 
 
 def db_pin_for(inst, base_name, base_pin):
@@ -914,7 +946,7 @@ if netlist_only and changed_roots and not os.environ.get("ECO_SUBSTITUTED"):
 say(f"changed register and macro inputs: {len(changed_roots)}, changed outputs: {len(changed_ports)}")
 dry = True
 for attempt in range(50):
-    for state in (role, role_of_base, built, flops_taken, tie_nets):
+    for state in (role, role_of_base, built, flops_taken, tie_nets, intents):
         state.clear()
     for state in (rewired_insts, changed_nets, pinned):
         state.clear()
@@ -939,6 +971,7 @@ for state in (role, role_of_base, built, flops_taken, tie_nets):
 for state in (rewired_insts, changed_nets, pinned):
     state.clear()
 walk()
+apply_rewires()
 
 # Remove the gates that drive nothing now
 removed = []

@@ -1,0 +1,159 @@
+# ECO routing of changed nets
+
+source $::env(LLTX_ROOT)/flow/eco_route_lib.tcl
+set start [clock seconds]
+
+set input $::env(ECO_ROUTE_INPUT)
+set output $::env(ECO_ROUTE_OUTPUT)
+set net_file $::env(ECO_ROUTE_NETS)
+set threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 4}]
+set work [expr {[info exists ::env(ECO_ROUTE_WORK)] ? $::env(ECO_ROUTE_WORK) : "[file rootname $output]_eco_route"}]
+file mkdir $work
+
+read_db $input
+set block [ord::get_db_block]
+
+# Check the nets to route, and clear any wire left on them
+set names [eco_route_read_list $net_file]
+set listed {}
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO route: net $name not found"
+  }
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    error "ECO route: net $name is a supply net"
+  }
+  if {[$net getWire] ne "NULL"} {
+    puts "ECO route: net $name still had a wire, destroyed"
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set listed $name $net
+}
+puts "ECO route: [dict size $listed] nets to route"
+
+# Digest every other signal net's wire
+set before [eco_route_digest $block $listed]
+
+# Reuse the wires of an earlier scratch session when ECO_ROUTE_WIRES is set
+if {[info exists ::env(ECO_ROUTE_WIRES)]} {
+  set wire_file $::env(ECO_ROUTE_WIRES)
+  puts "ECO route: splicing the wires of $wire_file, the router is not run"
+} else {
+  # Write the block as DEF, and find its LEFs in the platform
+  set def $work/input.def
+  write_def $def
+  set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+  set lefs [list $lef_dir/[[$block getTech] getName].lef]
+  foreach lib [[ord::get_db] getLibs] {
+    lappend lefs $lef_dir/[$lib getName].lef
+  }
+  foreach lef $lefs {
+    if {![file exists $lef]} {
+      error "ECO route: $lef not found"
+    }
+  }
+
+  # Route in a scratch session. Where the router is left with violations
+  # against held wires, those nets are released and routed too, up to
+  # three attempts.
+  set wire_file $work/wires.tcl
+  set margin [expr {[info exists ::env(ECO_ROUTE_MARGIN)] ? $::env(ECO_ROUTE_MARGIN) : 5}]
+  set lib $::env(LLTX_ROOT)/flow/eco_route_lib.tcl
+  set router_start [clock seconds]
+  set route_list $work/nets.txt
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $wire_file $work/release.txt
+    set channel [open $route_list w]
+    puts $channel [join [dict keys $listed] \n]
+    close $channel
+    set failed [catch {exec openroad -no_splash -threads $threads >@ stdout 2>@ stderr << [subst -nocommands {
+      source $lib
+      if {[catch {eco_route_scratch {$lefs} $def $route_list $wire_file $work $margin} message]} {
+        puts stderr "Error: \$message"
+        exit 1
+      }
+      exit
+    }]} message]
+    if {!$failed} {
+      break
+    }
+    set release {}
+    if {[file exists $work/release.txt]} {
+      set channel [open $work/release.txt r]
+      set release [string trim [read $channel]]
+      close $channel
+    }
+    if {$attempt >= 3 || ![llength $release]} {
+      error "ECO route: the scratch session failed: $message"
+    }
+    foreach name $release {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set listed $name $net
+      dict unset before $name
+    }
+    puts "ECO route: attempt $attempt left violations, [llength $release] held nets released: $release"
+    write_def $def
+  }
+  puts "ECO route: scratch session took [expr {[clock seconds] - $router_start}] s"
+}
+
+# Splice the routed wires into the block
+set wires {}
+set channel [open $wire_file r]
+while {[gets $channel line] >= 0} {
+  lassign $line name records
+  dict set wires $name $records
+}
+close $channel
+set spliced 0
+dict for {name records} $wires {
+  if {![dict exists $listed $name]} {
+    error "ECO route: the router returned a wire for $name, which is not listed"
+  }
+  eco_route_encode $block [dict get $listed $name] $records
+  incr spliced
+}
+puts "ECO route: $spliced nets spliced"
+
+# Compare each spliced wire with the router's
+dict for {name records} $wires {
+  if {[eco_route_wire_records [[dict get $listed $name] getWire]] ne $records} {
+    error "ECO route: the spliced wire of $name differs from the router's"
+  }
+}
+
+# Fill the rows and connect the supplies
+set fill_cells {}
+if {[info exists ::env(FILL_CELLS)]} {
+  set fill_cells $::env(FILL_CELLS)
+} else {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    foreach flavor {L SL} {
+      lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Check that every listed net is routed
+set unrouted {}
+dict for {name net} $listed {
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted]} {
+  error "ECO route: [llength $unrouted] listed nets have no wire: [lrange $unrouted 0 9]"
+}
+
+# Check that no other net's wire changed
+eco_route_compare $before [eco_route_digest $block $listed]
+
+write_db $output
+puts "ECO route: wrote $output in [expr {[clock seconds] - $start}] s"
