@@ -159,6 +159,26 @@ A record follows for each run that decided something.
      - 36,815 placed
      - `r11-signoff-pass`_
 
+   * - ECO 1
+     - GDS and full sign-off, SIGNOFF FAIL
+     - -319 (sign-off, SS)
+     - -29.4
+     - see record
+     - -
+     - 0 (router)
+     - 8 added or moved
+     - `r12-eco-steps`_
+
+   * - ECO 2
+     - layout patch; routing stopped at 14 violations
+     - -
+     - -
+     - -
+     - -
+     - 14 (router, stopped)
+     - 81 added or moved
+     - `r12-eco-steps`_
+
 .. _r01-first-placement: r01-first-placement.rst
 .. _r02-scan-enable: r02-scan-enable.rst
 .. _r03-first-clock-tree: r03-first-clock-tree.rst
@@ -170,3 +190,4 @@ A record follows for each run that decided something.
 .. _r09-macro-clock-branches: r09-macro-clock-branches.rst
 .. _r10-closure: r10-closure.rst
 .. _r11-signoff-pass: r11-signoff-pass.rst
+.. _r12-eco-steps: r12-eco-steps.rst

@@ -50,8 +50,15 @@ Closed: the specification and review table, the Murphi models of the replay prot
 Known weaknesses: `scripts/worst_paths.tcl` loads both corners in one session, and its hold list at FF (-6.1 ps on a `slot_data` input) disagrees with sign-off, which times one corner a session and passes; only its setup list is used.
 The ECO stage's repair on the routed database (`LLTX_ECO_REPAIR=1`) is not needed by run 14 and has not been shown to converge.
 
-The ECO revision has its patches, benches, models and sign-off configurations (signoff/lltx_eco1.toml and signoff/lltx_eco2.toml), and its function checks pass.
-Its netlists are built (`make eco2-netlist`), and its layouts are being built on run 14's database; neither step is signed off yet.
+The base's release run (`signoff run signoff/lltx.toml --release`, with the committed LEF, Liberty and SDC views held equal to a fresh build) also ends with SIGNOFF PASS.
+
+The ECO revision is **not signed off**, and release 1.0 is not made (runs/r12-eco-steps.rst).
+Its patches, benches, models and sign-off configurations (signoff/lltx_eco1.toml and signoff/lltx_eco2.toml) are in place, and its function checks pass on the patched RTL.
+Each step's netlist is the start netlist with the changed logic taken from the resynthesized RTL (`make eco2-netlist`), and the layout patch and the routing with held wires work: ECO 1 adds or moves 8 cells and routes 62 nets to 0 violations, ECO 2 adds or moves 81 cells including the four N flops on spare flops.
+Sign-off of ECO 1 fails four classes: setup misses by 319 ps at SS on 321 endpoints in the pointer loop, 7 pins break the slew limit and one the load limit on the patch's nets, 19 registers differ from the step's netlist (18 from the RTL, and gate simulation fails 12 of 24 runs), and the routing check finds 29 corner-spacing markers between rerouted nets and held wires, which the scratch session's router did not count.
+The own netlist check compares with random patterns and missed that difference; it is weaker than a proof.
+ECO 2's routing was stopped, since its start database fails.
+The next steps are a proof of each substitution and of the step's netlist, a timing-aware choice of the substitution with sizing and buffering of the patch, and then both steps' sign-off and the ECO revision's views.
 
 runs/index.rst lists every run and what it decided.
 
@@ -84,9 +91,12 @@ The flow needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yos
 | `make final` | detailed routing, the ECO stage on the routed database (repair with `LLTX_ECO_REPAIR=1`), fill and GDS |
 | `make eco-sources` | the ECO steps' patched copies of the RTL and bench in build/eco1 and build/eco2 |
 | `make eco-bench` | sign-off's function checks of each ECO step |
+| `make eco2-netlist` | each ECO step's resynthesis and netlist, with the check against the resynthesis |
+| `make eco1`, `make eco2` | each ECO step's layout: patch of the start database, routing with held wires, fill and GDS in build/eco1/layout and build/eco2/layout |
+| `make eco1-frozen`, `make eco2-frozen` | the macros and power grid of a step against its start database (`-bad` shows the check failing on a damaged copy) |
 | `make checks` | the project's own checks (scan shift, four-state reset, SLVT share, targets) |
 | `make signoff` | every stage from a clean checkout, the full sign-off run and the project's own checks |
-| `make views` | hand-off views: GDS, LEF, netlist, SPEF, constraints, and Liberty at each corner |
+| `make views-base`, `make views-eco` | hand-off views of a revision: GDS, LEF, netlist, SPEF, constraints, and Liberty at each corner |
 | `make pictures` | the congestion picture at global routing and the layout picture |
 
 Each flow stage reruns only when the content of its inputs changes, and saves its database under `build/flow/results`.
@@ -94,6 +104,6 @@ The flow runs on 8 threads and detailed routing on 14, fixed in the Makefile, so
 The block is flat, so no flat-timing script stands beside sign-off: sign-off times the one level `lltx` with its macros.
 
 The test command that CI runs is `make ci`.
-It runs sign-off's function checks with coverage and mutants for the base and for each ECO step, the flow through global placement with its floorplan and scan checks, and `signoff run --early` on the placed database.
+It runs sign-off's function checks with coverage and mutants for the base and for each ECO step, both ECO steps' netlists with their check and its failing case, the flow through global placement with its floorplan and scan checks, and `signoff run --early` on the placed database.
 
 Build results go to `build/`, which is not committed.
