@@ -215,8 +215,10 @@ Hand-off views
 ``make views`` builds the views of the base revision (``views-base``) and
 of the ECO revision, which carries both ECOs (``views-eco``), from their
 routed databases.
-The LEF, Liberty and SDC views are also committed under ``views/base`` and
-``views/eco``, and sign-off holds each equal to a fresh build.
+The base's LEF, Liberty and SDC views are also committed under
+``views/base``, and sign-off holds each equal to a fresh build.
+The ECO revision is not signed off, and its views are neither built nor
+committed yet.
 The GDS, SPEF and netlist are built by ``make`` and not committed.
 
 .. list-table::

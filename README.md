@@ -71,6 +71,7 @@ runs/index.rst lists every run and what it decided.
 | doc/integration.rst | notes for the chip integrator |
 | doc/design_review.rst | review findings and the tests that cover them |
 | runs/ | run table and records |
+| views/base/ | the base's LEF, Liberty (SS, TT, FF) and SDC views, as `make views-base` writes them |
 
 ## Tools
 
