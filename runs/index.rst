@@ -163,7 +163,7 @@ A record follows for each run that decided something.
      - GDS and full sign-off, SIGNOFF FAIL
      - -319 (sign-off, SS)
      - -29.4
-     - see record
+     - +2.8 (sign-off, FF)
      - -
      - 0 (router)
      - 8 added or moved

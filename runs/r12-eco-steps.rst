@@ -160,7 +160,9 @@ almost always 0 or 1, so both own checks are weaker than a proof, and the
 netlist check passing does not show the netlist right.
 
 Gate simulation fails 12 of its 24 runs on the final netlist, from the
-same logic.
+same logic, and so the power and IR checks, which run the workload on the
+final netlist, stop on a wrong flit (``live beat 3 of payload flit 7
+differs``).
 
 The routing check finds 29 corner-spacing markers on M2 and M3 between
 rerouted nets and held wires (``_00266_`` and ``eco1_14793`` at 45.5,
@@ -169,6 +171,16 @@ violations.
 In that session the held wires are special wiring, and the router's count
 did not include corner spacing against them; the held-wire method needs
 the sign-off routing check, or a check of its own, on its result.
+
+The same corner spacing shows in the deck as 7 markers of M3.S.6.
+
+Sign-off's frozen figures for ECO 1: 5 cells added, 6 removed, none
+resized or moved, 68 nets rerouted (the three spare gates count as
+neither).
+Setup is +39.3 ps at TT and +242.0 ps at FF; hold is +20.7, +11.8 and
++2.8 ps at SS, TT and FF, as in the base.
+runs/signoff.csv holds the figures of this failing run under
+``lltx_eco1``.
 
 ECO 2 was patched on ECO 1's database (81 cells added or moved, 179 nets to
 route), and its routing was stopped after its first attempt, which ended
