@@ -121,13 +121,14 @@ ECO 1 at sign-off
 =================
 
 ``signoff run signoff/lltx_eco1.toml --record`` on ECO 1's final database
-ends with SIGNOFF FAIL.
+ends with SIGNOFF FAIL: 20 checks pass, and slack, electrical, equiv,
+rtl, gatesim, power, ir, routing and drc fail, from the three causes
+below.
 Frozen ports, pins, pin order, outline and clock tree pass, and so do the
 own check of the macros and power grid against run 14 (``make
 eco1-frozen``, which fails on a damaged copy with ``eco1-frozen-bad``),
 placement, structure, crossings, clocks, the constraints, LVS and the
 bench.
-Four classes fail.
 
 Setup at SS misses by 319 ps on 321 endpoints, and the patch's nets break
 the slew and load limits (7 pins over 320 ps, worst 357 ps at
