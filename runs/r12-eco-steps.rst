@@ -150,15 +150,15 @@ The pointer loop therefore does not meet 941 ps after ECO 1.
 Equivalence and RTL match fail on 19 and 18 registers (``u_packer.carry``
 bits, ``u_slot_input.queue_select[3]``, ``filled[3]``,
 ``filled_exactly[3]`` and ``slot_ready``).
-The patch script's own comparison of the database with the step's netlist,
-and the netlist check against the resynthesis, both find no difference on
-their 2,048 random patterns, so the step's netlist itself differs from the
-patched RTL on patterns that random values rarely reach.
-The likely point is the substitution, whose replacement was the first of
-several nets that matched on all care bits of the random patterns.
-Signatures from uniform random values do not separate functions that are
-almost always 0 or 1, so both own checks are weaker than a proof, and the
-netlist check passing does not show the netlist right.
+The patch script's comparison of the database with the step's netlist,
+and the netlist check against the resynthesis, find no difference on their
+2,048 random patterns, nor on a trial with biased patterns (each register
+and input at 1 with a probability of 1/4, 1/8, 3/4 or 7/8, by a copy of the
+script that was not kept).
+The cause is not found.
+The differing registers are those that the substitution's net feeds, and
+both own checks are random-pattern comparisons, which are weaker than a
+proof and do not show the netlist right.
 
 Gate simulation fails 12 of its 24 runs on the final netlist, from the
 same logic, and so the power and IR checks, which run the workload on the
@@ -190,6 +190,8 @@ at 14 violations, since its start database fails equivalence and timing.
 Next steps
 ==========
 
+- Read sign-off's counterexample for one differing register (the
+  equivalence folder's ``abc.cases``) and simulate it on both netlists.
 - Prove each substitution and the step's netlist against the resynthesis
   (Yosys ``equiv_make`` and ``equiv_induct``, or ABC ``cec`` with the
   registers as cut points) in place of the random-pattern check, and take

@@ -56,7 +56,7 @@ The ECO revision is **not signed off**, and release 1.0 is not made (runs/r12-ec
 Its patches, benches, models and sign-off configurations (signoff/lltx_eco1.toml and signoff/lltx_eco2.toml) are in place, and its function checks pass on the patched RTL.
 Each step's netlist is the start netlist with the changed logic taken from the resynthesized RTL (`make eco2-netlist`), the layout patch runs on the routed database, and the routing with held wires ends without router violations: ECO 1 adds or moves 8 cells and routes 62 nets, ECO 2 adds or moves 81 cells including the four N flops on spare flops.
 Sign-off of ECO 1 ends with SIGNOFF FAIL (20 checks pass), from three causes: setup misses by 319 ps at SS on 321 endpoints in the pointer loop, 7 pins break the slew limit and one the load limit on the patch's nets, 19 registers differ from the step's netlist (18 from the RTL; gate simulation, power and IR fail on the same logic), and the routing check and the deck find 29 and 7 corner-spacing markers between rerouted nets and held wires, which the scratch session's router did not count.
-The own netlist check compares with random patterns and missed that difference; it is weaker than a proof.
+The own checks compare with random patterns and find no difference there, so the cause is not found yet; they are weaker than a proof.
 ECO 2's routing was stopped, since its start database fails.
 The next steps are a proof of each substitution and of the step's netlist, a timing-aware choice of the substitution with sizing and buffering of the patch, and then both steps' sign-off and the ECO revision's views.
 
