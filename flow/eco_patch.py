@@ -1,11 +1,13 @@
 # ECO patch from the patched RTL's netlist
 
 # Run by `openroad -python`. The patched RTL's netlist is matched to the
-# base's netlist by structure from the registers and ports up, and by role
-# from the registers down. Logic whose role and function are both kept stays
-# in the routed database; a gate whose role is kept but whose inputs changed
-# is rewired in place; what neither covers is built from new cells beside
-# its loads, or from the spare cells. Dead gates are then removed.
+# start netlist by signatures, the values of each net on the same random
+# register and input values. A start net that synthesis kept with many
+# loads may first take a patched-netlist net (a substitution); then gates
+# whose role is kept stay in place and are rewired, and what is missing is
+# built from the spare cells or new cells beside its loads. Dead gates are
+# removed. With a netlist as the start, it writes the step's netlist; with
+# the routed database, the patched database and the nets to route.
 
 import glob
 import gzip
