@@ -80,6 +80,9 @@ clean-eco-sources:
 # changed nets are routed with every other wire held (flow/eco_route.tcl),
 # and the flow's last stage writes the final database and GDS.
 ECO_PYTHON := openroad -python -exit -threads 1
+ECO_APPLY := openroad -python -exit -threads 4
+# The flow's repair margins, for the patch's own timing repair
+ECO_REPAIR_MARGINS := $(shell sed -n 's/^export \(SLEW_MARGIN\|CAP_MARGIN\|SETUP_SLACK_MARGIN\) = \([0-9]*\)$$/\1=\2/p' flow/repair.mk)
 ECO_ROUTE_THREADS := 12
 ECO_ROUTE_END_ITER ?= 16
 
@@ -100,8 +103,18 @@ $(1)-netlist: $(1)-synth $(5)
 $(1)-patch: $(1)-netlist $(4)
 	@mkdir -p build/$(1)/layout
 	@$(STAGE) $(1)-patch build/$(1)/layout/patched.odb \
-	  'ECO_STEP=$(1) ECO_BASE_NETLIST=$(2) ECO_NEW_NETLIST=build/$(1)/synth/1_2_yosys.v ECO_START_ODB=$(3) ECO_OUT_ODB=build/$(1)/layout/patched.odb ECO_NETS=build/$(1)/layout/nets.txt ECO_REPORT=build/$(1)/layout/patch.rpt ECO_SCRIPT=flow/eco_patch.py $(ECO_PYTHON) flow/eco_patch.py > build/$(1)/layout/patch.log 2>&1 && grep "^eco_patch" build/$(1)/layout/patch.log' \
-	  build/$(1)/synth/1_2_yosys.v $(2) $(3) flow/eco_patch.py
+	  'ECO_STEP=$(1) ECO_BASE_NETLIST=$(2) ECO_NEW_NETLIST=build/$(1)/synth/1_2_yosys.v ECO_START_ODB=$(3) ECO_OUT_ODB=build/$(1)/layout/patched.odb ECO_OUT_VERILOG=build/$(1)/layout/patched.v ECO_NETS=build/$(1)/layout/nets.txt ECO_REPORT=build/$(1)/layout/patch.rpt FLOW_HOME=$(FLOW_HOME) $(ECO_REPAIR_MARGINS) $(ECO_APPLY) flow/eco_apply.py > build/$(1)/layout/patch.log 2>&1 && grep "^eco_apply" build/$(1)/layout/patch.log && python3 flow/eco_prove.py build/$(1)/synth/1_2_yosys.v build/$(1)/layout/patched.v build/$(1)/layout/prove' \
+	  build/$(1)/synth/1_2_yosys.v $(2) $(3) flow/eco_apply.py flow/eco_prove.py flow/setup.tcl flow/repair.mk $(SDC)
+
+# Show that the proof fails on a bad input: the step's netlist against its
+# start netlist, which lacks the patch
+.PHONY: $(1)-prove-bad
+$(1)-prove-bad: $(1)-netlist
+	@if python3 flow/eco_prove.py build/$(1)/synth/1_2_yosys.v $(2) build/$(1)/prove_bad > build/$(1)/prove_bad.log 2>&1; then \
+	  cat build/$(1)/prove_bad.log; echo "eco: $(1): the proof passed the start netlist against the step's"; exit 1; \
+	else \
+	  tail -1 build/$(1)/prove_bad.log; echo "eco: $(1): the proof fails on the start netlist, as it must"; \
+	fi
 
 $(1)-route: $(1)-patch
 	@$(STAGE) $(1)-route build/$(1)/flow/results/asap7/lltx/base/5_route.odb \

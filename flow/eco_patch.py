@@ -1,13 +1,18 @@
-# ECO patch from the patched RTL's netlist
+# ECO step's netlist from the patched RTL's netlist
 
 # Run by `openroad -python`. The patched RTL's netlist is matched to the
 # start netlist by signatures, the values of each net on the same random
 # register and input values. A start net that synthesis kept with many
 # loads may first take a patched-netlist net (a substitution); then gates
 # whose role is kept stay in place and are rewired, and what is missing is
-# built from the spare cells or new cells beside its loads. Dead gates are
-# removed. With a netlist as the start, it writes the step's netlist; with
-# the routed database, the patched database and the nets to route.
+# built from new cells beside its loads. Dead gates are removed. With a
+# netlist as the start, it writes the step's netlist (files.synth); with
+# ECO_CHECK set, it compares two netlists on the random patterns.
+# The flow patches the routed database with flow/eco_apply.py, by the
+# difference between the start netlist and the step's netlist. The
+# database mode of this script, which matched the routed database by
+# signatures, left ECO 1's database different from the step's netlist on
+# 19 registers at sign-off, and is no longer used by the flow.
 
 import glob
 import gzip

@@ -35,95 +35,105 @@ puts "ECO route: [dict size $listed] nets to route"
 # Digest every other signal net's wire
 set before [eco_route_digest $block $listed]
 
-# Reuse the wires of an earlier scratch session when ECO_ROUTE_WIRES is set
-if {[info exists ::env(ECO_ROUTE_WIRES)]} {
-  set wire_file $::env(ECO_ROUTE_WIRES)
-  puts "ECO route: splicing the wires of $wire_file, the router is not run"
-} else {
-  # Write the block as DEF, and find its LEFs in the platform
-  set def $work/input.def
-  write_def $def
-  set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
-  set lefs [list $lef_dir/[[$block getTech] getName].lef]
-  foreach lib [[ord::get_db] getLibs] {
-    lappend lefs $lef_dir/[$lib getName].lef
+# Route in a scratch session and splice the wires into the block. Held
+# nets named in the router's markers are released and routed too, up to
+# three rounds.
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+set lefs [list $lef_dir/[[$block getTech] getName].lef]
+foreach lib [[ord::get_db] getLibs] {
+  lappend lefs $lef_dir/[$lib getName].lef
+}
+foreach lef $lefs {
+  if {![file exists $lef]} {
+    error "ECO route: $lef not found"
   }
-  foreach lef $lefs {
-    if {![file exists $lef]} {
-      error "ECO route: $lef not found"
-    }
-  }
+}
+set def $work/input.def
+set wire_file $work/wires.tcl
+set margin [expr {[info exists ::env(ECO_ROUTE_MARGIN)] ? $::env(ECO_ROUTE_MARGIN) : 5}]
+set lib $::env(LLTX_ROOT)/flow/eco_route_lib.tcl
+set route_list $work/nets.txt
 
-  # Route in a scratch session. Where the router is left with violations
-  # against held wires, those nets are released and routed too, up to
-  # three attempts.
-  set wire_file $work/wires.tcl
-  set margin [expr {[info exists ::env(ECO_ROUTE_MARGIN)] ? $::env(ECO_ROUTE_MARGIN) : 5}]
-  set lib $::env(LLTX_ROOT)/flow/eco_route_lib.tcl
-  set router_start [clock seconds]
-  set route_list $work/nets.txt
-  for {set attempt 1} {1} {incr attempt} {
-    file delete $wire_file $work/release.txt
-    set channel [open $route_list w]
-    puts $channel [join [dict keys $listed] \n]
-    close $channel
-    set failed [catch {exec openroad -no_splash -threads $threads >@ stdout 2>@ stderr << [subst -nocommands {
-      source $lib
-      if {[catch {eco_route_scratch {$lefs} $def $route_list $wire_file $work $margin} message]} {
-        puts stderr "Error: \$message"
-        exit 1
-      }
-      exit
-    }]} message]
-    if {!$failed} {
-      break
+proc release_nets {block names} {
+  upvar listed listed before before
+  foreach name $names {
+    set net [$block findNet $name]
+    dict set listed $name $net
+    dict unset before $name
+  }
+  dict for {name net} $listed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
+  }
+}
+
+for {set round 1} {1} {incr round} {
+  write_def $def
+  set router_start [clock seconds]
+  file delete $wire_file $work/release.txt
+  set channel [open $route_list w]
+  puts $channel [join [dict keys $listed] \n]
+  close $channel
+  set failed [catch {exec openroad -no_splash -threads $threads >@ stdout 2>@ stderr << [subst -nocommands {
+    source $lib
+    if {[catch {eco_route_scratch {$lefs} $def $route_list $wire_file $work $margin} message]} {
+      puts stderr "Error: \$message"
+      exit 1
+    }
+    exit
+  }]} message]
+  puts "ECO route: round $round: scratch session took [expr {[clock seconds] - $router_start}] s"
+  if {$failed} {
     set release {}
     if {[file exists $work/release.txt]} {
       set channel [open $work/release.txt r]
       set release [string trim [read $channel]]
       close $channel
     }
-    if {$attempt >= 3 || ![llength $release]} {
+    if {$round >= 3 || ![llength $release]} {
       error "ECO route: the scratch session failed: $message"
     }
-    foreach name $release {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set listed $name $net
-      dict unset before $name
+    puts "ECO route: round $round left router violations, [llength $release] held nets released: $release"
+    release_nets $block $release
+    continue
+  }
+
+  # Splice the routed wires into the block
+  set wires {}
+  set channel [open $wire_file r]
+  while {[gets $channel line] >= 0} {
+    lassign $line name records
+    dict set wires $name $records
+  }
+  close $channel
+  set spliced 0
+  dict for {name records} $wires {
+    if {![dict exists $listed $name]} {
+      error "ECO route: the router returned a wire for $name, which is not listed"
     }
-    puts "ECO route: attempt $attempt left violations, [llength $release] held nets released: $release"
-    write_def $def
+    eco_route_encode $block [dict get $listed $name] $records
+    incr spliced
   }
-  puts "ECO route: scratch session took [expr {[clock seconds] - $router_start}] s"
+  puts "ECO route: $spliced nets spliced"
+
+  # Compare each spliced wire with the router's
+  dict for {name records} $wires {
+    if {[eco_route_wire_records [[dict get $listed $name] getWire]] ne $records} {
+      error "ECO route: the spliced wire of $name differs from the router's"
+    }
+  }
+
+  break
 }
 
-# Splice the routed wires into the block
-set wires {}
-set channel [open $wire_file r]
-while {[gets $channel line] >= 0} {
-  lassign $line name records
-  dict set wires $name $records
-}
-close $channel
-set spliced 0
-dict for {name records} $wires {
-  if {![dict exists $listed $name]} {
-    error "ECO route: the router returned a wire for $name, which is not listed"
-  }
-  eco_route_encode $block [dict get $listed $name] $records
-  incr spliced
-}
-puts "ECO route: $spliced nets spliced"
-
-# Compare each spliced wire with the router's
-dict for {name records} $wires {
-  if {[eco_route_wire_records [[dict get $listed $name] getWire]] ne $records} {
-    error "ECO route: the spliced wire of $name differs from the router's"
-  }
+# The rules around the routed nets, every net ordinary, by the router's own
+# checker. It is a report: the same checker flags markers in run 14's
+# database too (a corner spacing between _02236_ and _02342_ at 83.79,
+# 71.75 um, for one), which sign-off's routing check passes, so it does
+# not decide; sign-off's routing check and deck do.
+if {![info exists ::env(ECO_ROUTE_NO_CHECK)]} {
+  eco_route_check_drc $block $listed $work
 }
 
 # Fill the rows and connect the supplies

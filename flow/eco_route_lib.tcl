@@ -411,6 +411,7 @@ proc eco_route_scratch {lefs def net_file wire_file work margin} {
   # Remove the fillers, which have no signal pins
   remove_fillers
 
+
   # Hold every other net
   set start [clock seconds]
   set held 0
@@ -491,4 +492,76 @@ proc eco_route_compare {before after} {
     error "ECO route: wires of [llength $changed] held nets changed: [lrange $changed 0 9]"
   }
   puts "ECO route: wires of [dict size $before] held nets compared, none changed"
+}
+
+# Report the rule markers around the routed nets in the whole block, where
+# every wire is an ordinary net, by the router's own checker. Returns the
+# markers that touch a routed net, each as its layer and box in microns.
+proc eco_route_check_drc {block routed work} {
+  set units [$block getDbUnitsPerMicron]
+  set margin [expr {3 * $units}]
+  set report $work/check_drc.rpt
+  file delete $report
+  set total 0
+  set found {}
+  # One window around each routed net's pins, so that far apart nets do
+  # not make one large window
+  dict for {name net} $routed {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+    }
+    if {![llength $xs]} {
+      error "ECO route: routed net $name has no pins"
+    }
+    set window [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+                  [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    set file $work/check_drc_net.rpt
+    file delete $file
+    drt::check_drc -box $window -output_file $file -marker_name eco_check
+    if {![file exists $file]} {
+      error "ECO route: the rule check wrote no report for $name"
+    }
+    set channel [open $file r]
+    set text [read $channel]
+    close $channel
+    set out [open $report a]
+    puts -nonewline $out $text
+    close $out
+    set pattern {violation type:\s*([^\n]*)\n\s*srcs:\s*([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+    set markers [regexp -all -inline $pattern $text]
+    set listed [regexp -all {violation type:} $text]
+    if {[llength $markers] != 8 * $listed} {
+      error "ECO route: [expr {$listed - [llength $markers] / 8}] rule markers of $file not parsed"
+    }
+    foreach {match type sources x1 y1 x2 y2 layer} $markers {
+      incr total
+      # Read the names from the line's text, not as a Tcl list, which
+      # would drop the escapes of bus brackets
+      set touches 0
+      foreach {m other} [regexp -all -inline {net:(\S+)} $sources] {
+        if {[dict exists $routed $other]} {
+          set touches 1
+        }
+      }
+      if {$touches} {
+        dict set found [list $layer $x1 $y1 $x2 $y2] "$type: $sources"
+      }
+    }
+  }
+  puts "ECO route: rule check of the routed nets' windows: $total markers, [dict size $found] distinct ones touch a routed net"
+  dict for {key text} $found {
+    puts "ECO route:   $text at $key"
+  }
+  return [dict keys $found]
 }

@@ -1,0 +1,559 @@
+# ECO layout patch: the step's netlist applied to the routed database
+
+# Run by `openroad -python`. The step's netlist (files.synth) differs from
+# its start netlist by new cells, removed cells and input pins that read
+# another net; every other cell keeps its name, so the difference is read
+# by name. The routed database holds the start netlist after the flow's
+# buffering, sizing and pin swaps, and no cell was cloned. The difference
+# is applied to it:
+# - a net whose loads all move to one new net keeps its buffer tree, which
+#   the new logic then drives (driver swap), and the old driver drives a
+#   net of its own for the new cells that still read it;
+# - another moved load pin is found on the database cell by the logic that
+#   drives it through the flow's buffers, since the flow may have swapped
+#   equal pins, and is reconnected;
+# - a new register takes a spare scan flop, renamed, which keeps its clock
+#   leaf and scan chain; a new gate is a new cell at the middle of its pins;
+# - removed cells and the gates and buffers left driving nothing go.
+# New cells are legalized with every other cell locked, and the changed
+# nets lose their wires. The result is compared with the step's netlist
+# by scripts/eco_prove.py before routing.
+
+import os
+import re
+import sys
+from collections import defaultdict
+
+import odb
+from openroad import Design, Tech
+
+step = os.environ["ECO_STEP"]
+start_netlist = os.environ["ECO_BASE_NETLIST"]
+step_netlist = os.environ["ECO_NEW_NETLIST"]
+start_odb = os.environ["ECO_START_ODB"]
+out_odb = os.environ["ECO_OUT_ODB"]
+nets_file = os.environ["ECO_NETS"]
+report_file = os.environ["ECO_REPORT"]
+max_cells = int(os.environ.get("ECO_MAX_CELLS", "300"))
+report_lines = []
+
+
+def say(text):
+    print(f"eco_apply: {text}", flush=True)
+    report_lines.append(text)
+
+
+def stop(text):
+    print(f"eco_apply: FAILED: {text}", flush=True)
+    sys.exit(1)
+
+
+tech = Tech()
+design = Design(tech)
+design.readDb(start_odb)
+block = design.getBlock()
+db = tech.getDB()
+say(f"read {start_odb}: {len(block.getInsts())} cells")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def pin_dir(cell_type, pin):
+    master = db.findMaster(cell_type)
+    if master is None:
+        stop(f"no master {cell_type}")
+    mterm = master.findMTerm(pin)
+    if mterm is None:
+        stop(f"no pin {cell_type}/{pin}")
+    return mterm.getIoType()
+
+
+# Netlist reader: one flat module of cell instances
+class Netlist:
+    def __init__(self, path):
+        text = open(path).read()
+        text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        start = text.index(";", text.index("module")) + 1
+        body = text[start:text.rindex("endmodule")]
+        self.widths = {}
+        self.inputs = set()
+        self.outputs = set()
+        self.insts = {}
+        for statement in body.split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            words = statement.split(None, 1)
+            if words[0] == "assign":
+                stop(f"{path}: assign statements are not handled: {statement[:80]}")
+            if words[0] in ("input", "output", "wire"):
+                match = re.fullmatch(r"(input|output|wire)\s*(\[(\d+):(\d+)\])?\s*(\\\S+|\S+)", statement)
+                if not match:
+                    stop(f"{path}: unparsed declaration: {statement[:80]}")
+                kind, _, high, low, name = match.groups()
+                name = plain(name)
+                bits = [f"{name}[{i}]" for i in range(int(low), int(high) + 1)] if high else [name]
+                if high:
+                    self.widths[name] = (int(high), int(low))
+                if kind == "input":
+                    self.inputs.update(bits)
+                elif kind == "output":
+                    self.outputs.update(bits)
+                continue
+            match = re.fullmatch(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)", statement, flags=re.S)
+            if not match:
+                stop(f"{path}: unparsed statement: {statement[:80]}")
+            cell_type, name, connections = match.groups()
+            pins = {}
+            for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", connections):
+                bits = self.expand(expression.strip())
+                if len(bits) == 1 and db.findMaster(cell_type).findMTerm(pin) is not None:
+                    pins[pin] = bits[0]
+                else:
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+            self.insts[plain(name)] = (cell_type, pins)
+        self.driver = {}
+        self.loads = defaultdict(set)
+        for name, (cell_type, pins) in self.insts.items():
+            for pin, net in pins.items():
+                if pin_dir(cell_type, pin) == "OUTPUT":
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].add((name, pin))
+
+    def expand(self, expression):
+        if not expression:
+            return []
+        if expression.startswith("{"):
+            bits = []
+            for part in self.split_concat(expression[1:-1]):
+                bits += self.expand(part)
+            return bits
+        match = re.fullmatch(r"(\d+)'([hb])([0-9a-fA-F_]+)", expression)
+        if match:
+            width, radix, digits = match.groups()
+            value = int(digits.replace("_", ""), {"h": 16, "b": 2}[radix])
+            return [f"CONST{(value >> i) & 1}" for i in reversed(range(int(width)))]
+        match = re.fullmatch(r"(\\\S+|[^\s\[]+)\s*(\[(\d+)(:(\d+))?\])?", expression)
+        if not match:
+            stop(f"unparsed net: {expression[:80]}")
+        name, select, high, _, low = match.groups()
+        name = plain(name)
+        if select and low is not None:
+            high, low = int(high), int(low)
+            step_by = -1 if high >= low else 1
+            return [f"{name}[{i}]" for i in range(high, low + step_by, step_by)]
+        if select:
+            return [f"{name}[{high}]"]
+        if name in self.widths:
+            high, low = self.widths[name]
+            return [f"{name}[{i}]" for i in range(high, low - 1, -1)]
+        return [name]
+
+    @staticmethod
+    def split_concat(text):
+        parts, depth, current = [], 0, ""
+        for char in text:
+            if char == "," and depth == 0:
+                parts.append(current.strip())
+                current = ""
+                continue
+            depth += char == "{"
+            depth -= char == "}"
+            current += char
+        if current.strip():
+            parts.append(current.strip())
+        return parts
+
+
+start = Netlist(start_netlist)
+new = Netlist(step_netlist)
+say(f"start netlist {len(start.insts)} cells, step netlist {len(new.insts)} cells")
+
+added = sorted(n for n in new.insts if n not in start.insts)
+removed = sorted(n for n in start.insts if n not in new.insts)
+moved = []  # (cell, pin, old net, new net)
+for name in sorted(new.insts):
+    if name not in start.insts:
+        continue
+    cell_type, pins = new.insts[name]
+    old_type, old_pins = start.insts[name]
+    if cell_type != old_type:
+        stop(f"{name} changes type {old_type} -> {cell_type}")
+    for pin, net in sorted(pins.items()):
+        if old_pins.get(pin) != net:
+            if pin_dir(cell_type, pin) == "OUTPUT":
+                stop(f"{name}/{pin} drives another net in the step's netlist")
+            moved.append((name, pin, old_pins.get(pin), net))
+if [p for p in new.outputs if new.driver.get(p) != start.driver.get(p)]:
+    stop("an output port changes its driver")
+say(f"difference: {len(added)} cells added, {len(removed)} removed, {len(moved)} input pins read another net")
+
+db_insts = {plain(inst.getName()): inst for inst in block.getInsts()}
+
+
+def is_buffer(inst):
+    return inst.getMaster().getName().startswith(("BUF", "HB")) and plain(inst.getName()) not in start.insts
+
+
+def db_logical(net):
+    # The logic that drives a database net through the flow's buffers
+    for _ in range(64):
+        if net is None:
+            return None
+        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+        if not drivers:
+            bterms = net.getBTerms()
+            return ("PORT", bterms[0].getName()) if bterms else None
+        inst = drivers[0].getInst()
+        if not is_buffer(inst):
+            return (plain(inst.getName()), drivers[0].getMTerm().getName())
+        net = inst.findITerm("A").getNet()
+    return None
+
+
+def start_logical(net):
+    if net in start.driver:
+        return start.driver[net]
+    if net in start.inputs:
+        return ("PORT", net)
+    return None
+
+
+def copies(name):
+    # The flow's copies of a register share its inputs
+    return [inst for key, inst in db_insts.items() if key.startswith(name + "_copy")]
+
+
+def port_net(name):
+    # An input's net inside its port buffer
+    net = block.findBTerm(name).getNet()
+    loads = [i for i in net.getITerms() if i.isInputSignal()]
+    if len(loads) == 1 and is_buffer(loads[0].getInst()):
+        out = loads[0].getInst().findITerm("Y")
+        if out and out.getNet():
+            return out.getNet()
+    return net
+
+
+def safe(name):
+    return f"{step}_" + re.sub(r"[^A-Za-z0-9_]", "_", name)
+
+
+changed_nets = set()
+created = []
+flops_taken = {}
+
+
+# New registers take spare flops, the nearest to their loads first
+spare_flops = sorted((i for i in block.getInsts()
+                      if i.getName().startswith("spare_") and i.getMaster().isSequential()),
+                     key=lambda i: i.getName())
+
+
+def location(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+def centre(points):
+    return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+
+
+def neighbours(name):
+    # The placed start cells that a new cell's nets reach in the netlist
+    points = []
+    for pin, net in new.insts[name][1].items():
+        for other, _ in list(new.loads.get(net, ())) + ([new.driver[net]] if net in new.driver else []):
+            if other in db_insts and other != name:
+                points.append(location(db_insts[other]))
+    return points
+
+
+for name in added:
+    cell_type, pins = new.insts[name]
+    if not db.findMaster(cell_type).isSequential():
+        continue
+    points = neighbours(name) or [(0, 0)]
+    here = centre(points)
+    free = [f for f in spare_flops if f not in flops_taken.values()]
+    if not free:
+        stop(f"no spare flop left for {name}")
+    flop = min(free, key=lambda f: abs(location(f)[0] - here[0]) + abs(location(f)[1] - here[1]))
+    flops_taken[name] = flop
+
+# Database nets for the step's nets
+net_map = {}
+
+
+def db_net(net):
+    # The database net that carries a step's net at its driver
+    if net in net_map:
+        return net_map[net]
+    if net.startswith("CONST"):
+        stop(f"constant {net} in the patch is not handled")
+    if net in new.driver:
+        name, pin = new.driver[net]
+        if name in flops_taken:
+            inst = flops_taken[name]
+            pin = "QN"
+        elif name in db_insts and name not in added:
+            inst = db_insts[name]
+        else:
+            inst = None
+        if inst is not None:
+            found = inst.findITerm(pin).getNet()
+            if found is None:
+                found = odb.dbNet_create(block, safe(net))
+                inst.findITerm(pin).connect(found)
+            net_map[net] = found
+            return found
+        found = odb.dbNet_create(block, safe(net))
+        net_map[net] = found
+        return found
+    if net in new.inputs:
+        net_map[net] = port_net(net)
+        return net_map[net]
+    stop(f"net {net} has no driver in the step's netlist")
+
+
+# Driver swaps: a start net all of whose remaining loads move to one new net
+by_old = defaultdict(set)
+for name, pin, old, net in moved:
+    by_old[old].add(net)
+swaps = {}
+swap_nets = []
+for old, targets in sorted(by_old.items()):
+    if len(targets) != 1 or old not in start.driver:
+        continue
+    target = next(iter(targets))
+    if target in start.driver or target in start.inputs:
+        continue
+    old_loads = {(n, p) for n, p in start.loads[old] if n in new.insts}
+    if not all(new.insts[n][1][p] == target for n, p in old_loads):
+        continue
+    if not all(n in added or (n, p) in old_loads for n, p in new.loads[target]):
+        continue
+    if new.driver[target][0] in flops_taken:
+        continue
+    swaps[old] = target
+for old, target in sorted(swaps.items()):
+    name, pin = start.driver[old]
+    inst = db_insts.get(name)
+    if inst is None:
+        stop(f"driver {name} of {old} is not in the database")
+    iterm = inst.findITerm(pin)
+    tree = iterm.getNet()
+    iterm.disconnect()
+    own = odb.dbNet_create(block, safe(old))
+    iterm.connect(own)
+    net_map[old] = own
+    net_map[target] = tree
+    swap_nets.append(own)
+    changed_nets.update({own.getName(), tree.getName()})
+    say(f"driver swap: {old} -> {target}, whose buffer tree {tree.getName()} stays")
+
+# Moved load pins outside the swaps
+for name, pin, old, net in moved:
+    if old in swaps and swaps[old] == net:
+        continue
+    want = start_logical(old)
+    for inst in [db_insts[name]] + copies(name):
+        cell_type = inst.getMaster().getName()
+        found = None
+        for iterm in inst.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            if db_logical(iterm.getNet()) == want:
+                if found is None or iterm.getMTerm().getName() == pin:
+                    found = iterm
+        if found is None:
+            stop(f"{plain(inst.getName())}/{pin}: no input carries {old}")
+        before = found.getNet()
+        found.disconnect()
+        found.connect(db_net(net))
+        changed_nets.update({before.getName(), db_net(net).getName()})
+    say(f"moved {name}/{pin}: {old} -> {net}")
+
+# New cells and the spare flops that new registers take
+for name in added:
+    cell_type, pins = new.insts[name]
+    if name in flops_taken:
+        inst = flops_taken[name]
+        old_d = inst.findITerm("D").getNet()
+        inst.findITerm("D").disconnect()
+        inst.findITerm("D").connect(db_net(pins["D"]))
+        changed_nets.update({old_d.getName(), db_net(pins["D"]).getName(), db_net(pins["QN"]).getName()})
+        say(f"spare flop {inst.getName()} becomes {name}")
+        inst.rename(escaped(name))
+        continue
+    inst = odb.dbInst_create(block, db.findMaster(cell_type), escaped(name))
+    created.append(inst)
+    for pin, net in pins.items():
+        target = db_net(net)
+        inst.findITerm(pin).connect(target)
+        changed_nets.add(target.getName())
+
+# Removed cells, and then the cells left driving nothing
+lost = []
+
+
+def remove(inst):
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.isSpecial():
+            continue
+        changed_nets.add(net.getName())
+        if iterm.isInputSignal():
+            lost.append(net)
+    if inst in created:
+        created.remove(inst)
+    odb.dbInst_destroy(inst)
+
+
+lost.extend(swap_nets)
+for name in removed:
+    inst = db_insts.get(name)
+    if inst is None:
+        continue
+    if inst.getMaster().isSequential():
+        stop(f"register {name} would be removed")
+    remove(inst)
+swept = 0
+while lost:
+    net = lost.pop()
+    if net.getBTerms() or any(i.isInputSignal() for i in net.getITerms()):
+        continue
+    drivers = [i.getInst() for i in net.getITerms() if i.isOutputSignal()]
+    if len(drivers) != 1:
+        continue
+    inst = drivers[0]
+    master = inst.getMaster()
+    if (master.getType() != "CORE" or master.isSequential() or inst.isDoNotTouch()
+            or master.getName().startswith(("TIE", "ICG")) or inst.getName().startswith("spare_")):
+        continue
+    if any(i.getNet() is not None and i.getNet() != net for i in inst.getITerms() if i.isOutputSignal()):
+        continue
+    remove(inst)
+    swept += 1
+for name in sorted(changed_nets):
+    net = block.findNet(name)
+    if net is not None and not net.isSpecial() and not net.getITerms() and not net.getBTerms():
+        odb.dbNet_destroy(net)
+say(f"cells removed: {len(removed)} of the netlist, {swept} left driving nothing")
+
+# Place each new cell at the middle of its connected pins
+for inst in created:
+    points = []
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.isSpecial():
+            continue
+        for other in net.getITerms():
+            if other.getInst() != inst and other.getInst().isPlaced():
+                points.append(location(other.getInst()))
+    if not points:
+        stop(f"{inst.getName()} connects to no placed cell")
+    inst.setLocation(*centre(points))
+    inst.setPlacementStatus("PLACED")
+
+say(f"spare flops taken: {len(flops_taken)}")
+say(f"new cells: {len(created)} ({', '.join(sorted(set(i.getMaster().getName() for i in created)))})")
+total = len(created) + len(flops_taken)
+say(f"cells added or moved: {total}")
+if total > max_cells:
+    stop(f"the patch adds or moves more than {max_cells} cells")
+
+# Legalize the new cells alone, among the others locked
+design.evalTclString("remove_fillers")
+locked = []
+for inst in block.getInsts():
+    if inst not in created and inst.getPlacementStatus() == "PLACED":
+        inst.setPlacementStatus("LOCKED")
+        locked.append(inst)
+design.evalTclString("detailed_placement")
+for inst in locked:
+    inst.setPlacementStatus("PLACED")
+design.evalTclString("global_connect")
+
+# Size and buffer the new cells for timing, with every other cell and net
+# held, on the placement estimate of the wires (the flow's margins)
+if os.environ.get("ECO_REPAIR", "1") == "1":
+    held = []
+    for inst in block.getInsts():
+        if inst not in created and not inst.isDoNotTouch():
+            inst.setDoNotTouch(True)
+            held.append(inst)
+    free_nets = {block.findNet(n) for n in changed_nets} - {None}
+    for net in block.getNets():
+        if net not in free_nets and not net.isSpecial() and not net.isDoNotTouch():
+            net.setDoNotTouch(True)
+            held.append(net)
+    before = set(block.getInsts())
+    design.evalTclString(f"""
+      set ::env(RESULTS_DIR) none
+      source flow/setup.tcl
+      read_corners $platform
+      set ::clock_tree_built 1
+      read_sdc constraints/lltx_func.sdc
+      source $platform/setRC.tcl
+      estimate_parasitics -placement
+      repair_design -slew_margin {os.environ.get('SLEW_MARGIN', '32')} -cap_margin {os.environ.get('CAP_MARGIN', '20')}
+      repair_timing -setup -setup_margin {os.environ.get('SETUP_SLACK_MARGIN', '60')}
+    """)
+    for item in held:
+        item.setDoNotTouch(False)
+    buffers = [i for i in block.getInsts() if i not in before]
+    for inst in buffers:
+        created.append(inst)
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None and not iterm.getNet().isSpecial():
+                changed_nets.add(iterm.getNet().getName())
+    for inst in created:
+        say(f"after repair: {inst.getName()} {inst.getMaster().getName()}")
+    say(f"timing repair added {len(buffers)} buffers")
+    locked = []
+    for inst in block.getInsts():
+        if inst not in buffers and inst.getPlacementStatus() == "PLACED":
+            inst.setPlacementStatus("LOCKED")
+            locked.append(inst)
+    design.evalTclString("detailed_placement")
+    for inst in locked:
+        inst.setPlacementStatus("PLACED")
+    design.evalTclString("""
+      estimate_parasitics -placement
+      report_worst_slack -max -digits 1
+    """)
+    total = len(created) + len(flops_taken)
+    say(f"cells added or moved after repair: {total}")
+    if total > max_cells:
+        stop(f"the patch adds or moves more than {max_cells} cells")
+
+# Free the changed nets of their wires
+nets = []
+for name in sorted(changed_nets):
+    net = block.findNet(name)
+    if net is None or net.isSpecial():
+        continue
+    wire = net.getWire()
+    if wire is not None:
+        odb.dbWire_destroy(wire)
+    nets.append(name)
+say(f"nets to route: {len(nets)}")
+with open(nets_file, "w") as handle:
+    handle.write("".join(f"{n}\n" for n in nets))
+design.writeDb(out_odb)
+if os.environ.get("ECO_OUT_VERILOG"):
+    design.evalTclString(f"write_verilog {os.environ['ECO_OUT_VERILOG']}")
+with open(report_file, "w") as handle:
+    handle.write("".join(f"{line}\n" for line in report_lines))
+say(f"wrote {out_odb}")
