@@ -79,6 +79,8 @@ clean-eco-sources:
 # script then patches the step's start database to that netlist, the
 # changed nets are routed with every other wire held (flow/eco_route.tcl),
 # and the flow's last stage writes the final database and GDS.
+empty :=
+space := $(empty) $(empty)
 ECO_PYTHON := openroad -python -exit -threads 1
 ECO_APPLY := openroad -python -exit -threads 4
 # The flow's repair margins, for the patch's own timing repair
@@ -86,8 +88,16 @@ ECO_REPAIR_MARGINS := $(shell sed -n 's/^export \(SLEW_MARGIN\|CAP_MARGIN\|SETUP
 ECO_ROUTE_THREADS := 12
 ECO_ROUTE_END_ITER ?= 16
 
+# ECO 2's 77 new cells span the pointer logic and the free-entry count: its
+# patch leaves their sizing to flow/eco_timing.py, which first gathers each
+# cone between its fixed ends (ECO 1's two cells are placed and sized by
+# flow/eco_apply.py alone)
+ECO2_APPLY_ENV := ECO_REPAIR=0$(space)
+ECO2_TIMING := ECO_STEP=eco2 ECO_START_ODB=build/eco1/layout/6_final.odb ECO_OUT_ODB=build/eco2/layout/patched.odb ECO_OUT_VERILOG=build/eco2/layout/patched.v ECO_NETS=build/eco2/layout/nets.txt FLOW_HOME=$(FLOW_HOME) $(ECO_REPAIR_MARGINS) $(ECO_APPLY) flow/eco_timing.py > build/eco2/layout/timing.log 2>&1 && grep "^eco_timing" build/eco2/layout/timing.log && $(space)
+
 # $(1) step, $(2) start netlist, $(3) start database, $(4) stage that makes the
-# start database, $(5) stage that makes the start netlist
+# start database, $(5) stage that makes the start netlist, $(6) settings of
+# the patch, $(7) a command between the patch and its proof, $(8) its inputs
 define eco_step
 .PHONY: $(1)-synth $(1)-netlist $(1)-patch $(1)-route $(1)-final $(1)
 $(1)-synth: build/$(1)/sources.done
@@ -103,8 +113,8 @@ $(1)-netlist: $(1)-synth $(5)
 $(1)-patch: $(1)-netlist $(4)
 	@mkdir -p build/$(1)/layout
 	@$(STAGE) $(1)-patch build/$(1)/layout/patched.odb \
-	  'ECO_STEP=$(1) ECO_BASE_NETLIST=$(2) ECO_NEW_NETLIST=build/$(1)/synth/1_2_yosys.v ECO_START_ODB=$(3) ECO_OUT_ODB=build/$(1)/layout/patched.odb ECO_OUT_VERILOG=build/$(1)/layout/patched.v ECO_NETS=build/$(1)/layout/nets.txt ECO_REPORT=build/$(1)/layout/patch.rpt FLOW_HOME=$(FLOW_HOME) $(ECO_REPAIR_MARGINS) $(ECO_APPLY) flow/eco_apply.py > build/$(1)/layout/patch.log 2>&1 && grep "^eco_apply" build/$(1)/layout/patch.log && python3 flow/eco_prove.py build/$(1)/synth/1_2_yosys.v build/$(1)/layout/patched.v build/$(1)/layout/prove' \
-	  build/$(1)/synth/1_2_yosys.v $(2) $(3) flow/eco_apply.py flow/eco_prove.py flow/setup.tcl flow/repair.mk $(SDC)
+	  '$(6)ECO_STEP=$(1) ECO_BASE_NETLIST=$(2) ECO_NEW_NETLIST=build/$(1)/synth/1_2_yosys.v ECO_START_ODB=$(3) ECO_OUT_ODB=build/$(1)/layout/patched.odb ECO_OUT_VERILOG=build/$(1)/layout/patched.v ECO_NETS=build/$(1)/layout/nets.txt ECO_REPORT=build/$(1)/layout/patch.rpt FLOW_HOME=$(FLOW_HOME) $(ECO_REPAIR_MARGINS) $(ECO_APPLY) flow/eco_apply.py > build/$(1)/layout/patch.log 2>&1 && grep "^eco_apply" build/$(1)/layout/patch.log && $(7)python3 flow/eco_prove.py build/$(1)/synth/1_2_yosys.v build/$(1)/layout/patched.v build/$(1)/layout/prove' \
+	  build/$(1)/synth/1_2_yosys.v $(2) $(3) flow/eco_apply.py flow/eco_prove.py flow/setup.tcl flow/repair.mk $(SDC) $(8)
 
 # Show that the proof fails on a bad input: the step's netlist against its
 # start netlist, which lacks the patch
@@ -129,7 +139,7 @@ $(1)-final: $(1)-route
 $(1): $(1)-final
 endef
 $(eval $(call eco_step,eco1,$(RESULTS)/1_2_yosys.v,$(RESULTS)/6_final.odb,final,synth))
-$(eval $(call eco_step,eco2,build/eco1/synth/1_2_yosys.v,build/eco1/layout/6_final.odb,eco1,eco1-netlist))
+$(eval $(call eco_step,eco2,build/eco1/synth/1_2_yosys.v,build/eco1/layout/6_final.odb,eco1,eco1-netlist,$(ECO2_APPLY_ENV),$(ECO2_TIMING),flow/eco_timing.py))
 
 .PHONY: eco-synth eco-layout
 eco-synth: eco1-synth eco2-synth

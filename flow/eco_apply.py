@@ -508,7 +508,7 @@ if os.environ.get("ECO_REPAIR", "1") == "1":
       source $platform/setRC.tcl
       estimate_parasitics -placement
       repair_design -slew_margin {os.environ.get('SLEW_MARGIN', '32')} -cap_margin {os.environ.get('CAP_MARGIN', '20')}
-      repair_timing -setup -setup_margin {os.environ.get('SETUP_SLACK_MARGIN', '60')}
+      repair_timing -setup -setup_margin {os.environ.get('SETUP_SLACK_MARGIN', '60')} -skip_gate_cloning -skip_pin_swap -skip_buffering -skip_buffer_removal
     """)
     for item in held:
         item.setDoNotTouch(False)

@@ -128,12 +128,18 @@ for {set round 1} {1} {incr round} {
 }
 
 # The rules around the routed nets, every net ordinary, by the router's own
-# checker. It is a report: the same checker flags markers in run 14's
-# database too (a corner spacing between _02236_ and _02342_ at 83.79,
-# 71.75 um, for one), which sign-off's routing check passes, so it does
-# not decide; sign-off's routing check and deck do.
+# checker. The router of the scratch session does not count corner spacing
+# against held wires: on ECO 1's first database with the new patch this
+# check found the two corner-spacing markers that sign-off's routing check
+# and deck then found. A marker that touches a routed net fails the stage.
+# Markers between held nets alone are not judged here: the same checker
+# flags some in run 14's database (a corner spacing between _02236_ and
+# _02342_ at 83.79, 71.75 um, for one), which sign-off passes.
 if {![info exists ::env(ECO_ROUTE_NO_CHECK)]} {
-  eco_route_check_drc $block $listed $work
+  set markers [eco_route_check_drc $block $listed $work]
+  if {[llength $markers]} {
+    error "ECO route: [llength $markers] rule markers touch the routed nets, see $work/check_drc.rpt"
+  }
 }
 
 # Fill the rows and connect the supplies

@@ -1,0 +1,229 @@
+# ECO patch placement and timing repair, for a patch of many cells
+
+# Run by `openroad -python` on the database that flow/eco_apply.py wrote
+# with ECO_REPAIR=0. The new cells first sit at the middle of the pins that
+# they connect, which strings a cone of new cells between its far ends out
+# along long wires. Here each new gate moves, in rounds, to the middle of
+# its inputs' drivers and its output's loads, the other new gates
+# included, so that a cone
+# gathers between its fixed ends; the new gates are then legalized with
+# every other cell locked, and sized and buffered as in eco_apply.py. New
+# cells are those of the database that its start lacks; registers stay.
+
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+step = os.environ["ECO_STEP"]
+start_odb = os.environ["ECO_START_ODB"]
+patched_odb = os.environ["ECO_OUT_ODB"]
+nets_file = os.environ["ECO_NETS"]
+rounds = int(os.environ.get("ECO_PLACE_ROUNDS", "40"))
+max_cells = int(os.environ.get("ECO_MAX_CELLS", "300"))
+
+
+def say(text):
+    print(f"eco_timing: {text}", flush=True)
+
+
+def stop(text):
+    print(f"eco_timing: FAILED: {text}", flush=True)
+    sys.exit(1)
+
+
+def tcl(script):
+    # Run Tcl, and stop on its error
+    result = design.evalTclString(f"if {{[catch {{{script}}} message]}} {{ set message \"ERROR $message\" }} else {{ set message OK }}")
+    if not str(result).startswith("OK"):
+        stop(f"Tcl: {result}")
+
+
+start_db = odb.dbDatabase.create()
+odb.read_db(start_db, start_odb)
+start_names = {inst.getName() for inst in start_db.getChip().getBlock().getInsts()}
+tech = Tech()
+design = Design(tech)
+design.readDb(patched_odb)
+block = design.getBlock()
+
+new = [i for i in block.getInsts() if i.getName() not in start_names]
+movable = [i for i in new if not i.getMaster().isSequential()]
+say(f"{len(new)} cells new to the start, {len(movable)} gates to place")
+nets = [n for n in open(nets_file).read().split() if n]
+
+
+def centre_of(iterms):
+    points = [location(i.getInst()) for i in iterms]
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+def location(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+# A new register on a spare flop moves to the free spare flop nearest to
+# the logic that reads it: ECO 2's N registers drive the pointer loop, and
+# their write data is stable for many cycles. The scan chains keep their
+# flops: the register's data input and its readers move to the other flop.
+units = block.getDbUnitsPerMicron()
+for reg in [i for i in new if i.getMaster().isSequential()]:
+    qn = reg.findITerm("QN").getNet()
+    readers = [i for i in qn.getITerms() if i.isInputSignal() and i.getMTerm().getName() != "SI"]
+    if not readers:
+        continue
+    # The old cells that the register reaches through new gates
+    new_names = {i.getName() for i in movable}
+    ends, frontier, visited = [], [qn], set()
+    while frontier:
+        net = frontier.pop()
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if not iterm.isInputSignal() or iterm.getMTerm().getName() == "SI" or inst.getName() in visited:
+                continue
+            visited.add(inst.getName())
+            if inst.getName() in new_names:
+                for out in inst.getITerms():
+                    if out.isOutputSignal() and out.getNet() is not None:
+                        frontier.append(out.getNet())
+            else:
+                ends.append(iterm)
+    if not ends:
+        continue
+    here = centre_of(ends)
+    free = [i for i in block.getInsts() if i.getName().startswith("spare_") and i.getMaster().isSequential()]
+    best = min(free, key=lambda f: distance(location(f), here))
+    if distance(location(best), here) > distance(location(reg), here) - 10 * units:
+        say(f"register {reg.getName()} stays on its flop, {distance(location(reg), here) / units:.1f} um from the {len(ends)} cells that it reaches")
+        continue
+    d_reg, d_best = reg.findITerm("D"), best.findITerm("D")
+    data, tie = d_reg.getNet(), d_best.getNet()
+    d_reg.disconnect()
+    d_best.disconnect()
+    d_reg.connect(tie)
+    d_best.connect(data)
+    target = best.findITerm("QN").getNet()
+    if target is None:
+        target = odb.dbNet_create(block, f"{step}_{best.getName()}_qn")
+        best.findITerm("QN").connect(target)
+    for iterm in readers:
+        iterm.disconnect()
+        iterm.connect(target)
+    nets += [data.getName(), tie.getName(), qn.getName(), target.getName()]
+    reg_name, best_name = reg.getName(), best.getName()
+    reg.rename(f"{step}_swap_tmp")
+    best.rename(reg_name)
+    reg.rename(best_name)
+    say(f"register {reg_name} moves to spare flop {best_name}, {distance(location(best), here) / units:.1f} um from its readers")
+new = [i for i in block.getInsts() if i.getName() not in start_names]
+
+
+position = {i.getName(): location(i) for i in block.getInsts() if i.isPlaced()}
+names = {i.getName() for i in movable}
+links = {}
+for inst in movable:
+    others = []
+    # An input pulls toward its net's driver, an output toward its loads:
+    # a new gate on a net of many loads is not drawn across all of them
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.isSpecial():
+            continue
+        for other in net.getITerms():
+            if other.getInst() != inst and (other.isOutputSignal() if iterm.isInputSignal() else other.isInputSignal()):
+                others.append(other.getInst().getName())
+    links[inst.getName()] = [o for o in others if o in position]
+for _ in range(rounds):
+    for name in sorted(names):
+        points = [position[o] for o in links[name]]
+        if points:
+            position[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+for inst in movable:
+    x, y = position[inst.getName()]
+    box = inst.getBBox()
+    inst.setLocation(int(x - box.getDX() / 2), int(y - box.getDY() / 2))
+    inst.setPlacementStatus("PLACED")
+
+locked = []
+for inst in block.getInsts():
+    if inst not in movable and inst.getPlacementStatus() == "PLACED":
+        inst.setPlacementStatus("LOCKED")
+        locked.append(inst)
+tcl("detailed_placement")
+for inst in locked:
+    inst.setPlacementStatus("PLACED")
+
+# Size and buffer the new gates with every other cell and net held
+free_nets = {block.findNet(n) for n in nets} - {None}
+held = []
+for inst in block.getInsts():
+    if inst not in movable and not inst.isDoNotTouch():
+        inst.setDoNotTouch(True)
+        held.append(inst)
+for net in block.getNets():
+    if net not in free_nets and not net.isSpecial() and not net.isDoNotTouch():
+        net.setDoNotTouch(True)
+        held.append(net)
+before = set(block.getInsts())
+margins = f"-slew_margin {os.environ.get('SLEW_MARGIN', '32')} -cap_margin {os.environ.get('CAP_MARGIN', '20')}"
+tcl(f"""
+  set ::env(RESULTS_DIR) none
+  source flow/setup.tcl
+  read_corners $platform
+  set ::clock_tree_built 1
+  read_sdc constraints/lltx_func.sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  puts "eco_timing: worst setup slack at the placement estimate before repair:"
+  report_worst_slack -max -digits 1
+  repair_design {margins}
+  repair_timing -setup -setup_margin {os.environ.get('SETUP_SLACK_MARGIN', '60')} -skip_gate_cloning -skip_pin_swap -skip_buffering -skip_buffer_removal
+""")
+for item in held:
+    item.setDoNotTouch(False)
+buffers = [i for i in block.getInsts() if i not in before]
+for inst in buffers:
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None and not iterm.getNet().isSpecial():
+            nets.append(iterm.getNet().getName())
+say(f"timing repair added {len(buffers)} buffers")
+locked = []
+for inst in block.getInsts():
+    if inst not in buffers and inst.getPlacementStatus() == "PLACED":
+        inst.setPlacementStatus("LOCKED")
+        locked.append(inst)
+tcl("detailed_placement")
+for inst in locked:
+    inst.setPlacementStatus("PLACED")
+tcl("""
+  estimate_parasitics -placement
+  puts "eco_timing: worst setup slack at the placement estimate after repair:"
+  report_worst_slack -max -digits 1
+""")
+total = len([i for i in block.getInsts() if i.getName() not in start_names])
+say(f"cells added or moved: {total}")
+if total > max_cells:
+    stop(f"the patch adds or moves more than {max_cells} cells")
+
+# Every net of a moved or new cell loses its wire and is routed
+routed = []
+for name in sorted(set(nets)):
+    net = block.findNet(name)
+    if net is None or net.isSpecial():
+        continue
+    wire = net.getWire()
+    if wire is not None:
+        odb.dbWire_destroy(wire)
+    routed.append(name)
+with open(nets_file, "w") as handle:
+    handle.write("".join(f"{n}\n" for n in routed))
+say(f"nets to route: {len(routed)}")
+design.writeDb(patched_odb)
+design.evalTclString(f"write_verilog {os.environ['ECO_OUT_VERILOG']}")
+say(f"wrote {patched_odb}")
