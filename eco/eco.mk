@@ -87,19 +87,26 @@ ECO_APPLY := openroad -python -exit -threads 4
 ECO_REPAIR_MARGINS := $(shell sed -n 's/^export \(SLEW_MARGIN\|CAP_MARGIN\|SETUP_SLACK_MARGIN\) = \([0-9]*\)$$/\1=\2/p' flow/repair.mk)
 ECO_ROUTE_THREADS := 12
 ECO_ROUTE_END_ITER ?= 16
+# Setup margin (ps) of the flavor swap on the flow's extraction, which read
+# ECO 1's routed setup at SS as sign-off did (-11.3 ps, TNS -19.1 ps)
+ECO_VT_MARGIN := 0
+ECO_VT_THREADS := 4
 
-# ECO 2's 77 new cells span the pointer logic and the free-entry count: its
-# patch leaves their sizing to flow/eco_timing.py, which first gathers each
-# cone between its fixed ends (ECO 1's two cells are placed and sized by
-# flow/eco_apply.py alone)
-ECO2_APPLY_ENV := ECO_REPAIR=0$(space)
-ECO2_TIMING := ECO_STEP=eco2 ECO_START_ODB=build/eco1/layout/6_final.odb ECO_OUT_ODB=build/eco2/layout/patched.odb ECO_OUT_VERILOG=build/eco2/layout/patched.v ECO_NETS=build/eco2/layout/nets.txt FLOW_HOME=$(FLOW_HOME) $(ECO_REPAIR_MARGINS) $(ECO_APPLY) flow/eco_timing.py > build/eco2/layout/timing.log 2>&1 && grep "^eco_timing" build/eco2/layout/timing.log && $(space)
+# ECO 2's 77 new gates span the pointer logic and the free-entry count: its
+# patch leaves their placement and sizing to flow/eco_timing.py, which
+# first gathers each new cone between its fixed ends. ECO 1's two gates are
+# placed and sized by flow/eco_apply.py alone, without new buffers: a
+# repair buffer on the late pointer net kept sign-off's setup at +24.3 ps
+# but its net broke corner spacing twice against held wires.
+ECO_APPLY_ENV := ECO_REPAIR=0$(space)
+# $(1) step, $(2) start database
+ECO_TIMING = ECO_STEP=$(1) ECO_START_ODB=$(2) ECO_OUT_ODB=build/$(1)/layout/patched.odb ECO_OUT_VERILOG=build/$(1)/layout/patched.v ECO_NETS=build/$(1)/layout/nets.txt FLOW_HOME=$(FLOW_HOME) $(ECO_REPAIR_MARGINS) $(ECO_APPLY) flow/eco_timing.py > build/$(1)/layout/timing.log 2>&1 && grep "^eco_timing" build/$(1)/layout/timing.log && $(space)
 
 # $(1) step, $(2) start netlist, $(3) start database, $(4) stage that makes the
 # start database, $(5) stage that makes the start netlist, $(6) settings of
 # the patch, $(7) a command between the patch and its proof, $(8) its inputs
 define eco_step
-.PHONY: $(1)-synth $(1)-netlist $(1)-patch $(1)-route $(1)-final $(1)
+.PHONY: $(1)-synth $(1)-netlist $(1)-patch $(1)-route $(1)-vt $(1)-final $(1)
 $(1)-synth: build/$(1)/sources.done
 	@$(STAGE) $(1)-synth build/$(1)/synth/resynth.v \
 	  'rm -rf build/$(1)/synthflow && cd build/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/$(1)/synthflow DONT_USE_CELLS="$(SYNTH_DONT_USE)" LLTX_RTL="$(LLTX_RTL)" do-yosys-canonicalize do-yosys > synth.log 2>&1 && mkdir -p synth && cp synthflow/results/asap7/lltx/base/1_2_yosys.v synth/resynth.v' \
@@ -127,11 +134,18 @@ $(1)-prove-bad: $(1)-netlist
 	fi
 
 $(1)-route: $(1)-patch
-	@$(STAGE) $(1)-route build/$(1)/flow/results/asap7/lltx/base/5_route.odb \
-	  'mkdir -p build/$(1)/flow/results/asap7/lltx/base && cp build/flow/outline.mk build/$(1)/flow/ && cp $(RESULTS)/5_route.sdc build/$(1)/flow/results/asap7/lltx/base/5_route.sdc && ECO_ROUTE_INPUT=build/$(1)/layout/patched.odb ECO_ROUTE_NETS=build/$(1)/layout/nets.txt ECO_ROUTE_OUTPUT=build/$(1)/flow/results/asap7/lltx/base/5_route.odb ECO_ROUTE_WORK=build/$(1)/layout/route ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) $(OPENROAD) -threads $(ECO_ROUTE_THREADS) flow/eco_route.tcl > build/$(1)/layout/route.log 2>&1 && grep "^ECO route" build/$(1)/layout/route.log' \
+	@$(STAGE) $(1)-route build/$(1)/layout/routed.odb \
+	  'mkdir -p build/$(1)/flow/results/asap7/lltx/base && cp build/flow/outline.mk build/$(1)/flow/ && cp $(RESULTS)/5_route.sdc build/$(1)/flow/results/asap7/lltx/base/5_route.sdc && ECO_ROUTE_INPUT=build/$(1)/layout/patched.odb ECO_ROUTE_NETS=build/$(1)/layout/nets.txt ECO_ROUTE_OUTPUT=build/$(1)/layout/routed.odb ECO_ROUTE_WORK=build/$(1)/layout/route ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) $(OPENROAD) -threads $(ECO_ROUTE_THREADS) flow/eco_route.tcl > build/$(1)/layout/route.log 2>&1 && grep "^ECO route" build/$(1)/layout/route.log' \
 	  build/$(1)/layout/patched.odb build/$(1)/layout/nets.txt flow/eco_route.tcl flow/eco_route_lib.tcl
 
-$(1)-final: $(1)-route
+# Swap start cells on the paths that the patch slowed to SLVT, timed on
+# the flow's extraction of the routed wires (flow/eco_vt.tcl)
+$(1)-vt: $(1)-route
+	@$(STAGE) $(1)-vt build/$(1)/flow/results/asap7/lltx/base/5_route.odb \
+	  'ECO_VT_INPUT=build/$(1)/layout/routed.odb ECO_VT_OUTPUT=build/$(1)/flow/results/asap7/lltx/base/5_route.odb ECO_VT_WORK=build/$(1)/layout/vt ECO_VT_MARGIN=$(ECO_VT_MARGIN) FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=build/$(1)/layout $(OPENROAD) -threads $(ECO_VT_THREADS) flow/eco_vt.tcl > build/$(1)/layout/vt.log 2>&1 && grep "^ECO" build/$(1)/layout/vt.log | grep -v " -> "' \
+	  build/$(1)/layout/routed.odb flow/eco_vt.tcl flow/eco_lib.tcl flow/setup.tcl $(SDC)
+
+$(1)-final: $(1)-vt
 	@$(STAGE) $(1)-final build/$(1)/layout/6_final.gds \
 	  '$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/$(1)/flow DONT_USE_CELLS="$(HOLD_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > build/$(1)/layout/final.log 2>&1 && cp build/$(1)/flow/results/asap7/lltx/base/6_final.odb build/$(1)/flow/results/asap7/lltx/base/6_final.gds build/$(1)/layout/' \
 	  build/$(1)/flow/results/asap7/lltx/base/5_route.odb flow/config.mk flow/final_pre.tcl
@@ -139,7 +153,7 @@ $(1)-final: $(1)-route
 $(1): $(1)-final
 endef
 $(eval $(call eco_step,eco1,$(RESULTS)/1_2_yosys.v,$(RESULTS)/6_final.odb,final,synth))
-$(eval $(call eco_step,eco2,build/eco1/synth/1_2_yosys.v,build/eco1/layout/6_final.odb,eco1,eco1-netlist,$(ECO2_APPLY_ENV),$(ECO2_TIMING),flow/eco_timing.py))
+$(eval $(call eco_step,eco2,build/eco1/synth/1_2_yosys.v,build/eco1/layout/6_final.odb,eco1,eco1-netlist,$(ECO_APPLY_ENV),$(call ECO_TIMING,eco2,build/eco1/layout/6_final.odb),flow/eco_timing.py))
 
 .PHONY: eco-synth eco-layout
 eco-synth: eco1-synth eco2-synth

@@ -5,10 +5,11 @@
 # they connect, which strings a cone of new cells between its far ends out
 # along long wires. Here each new gate moves, in rounds, to the middle of
 # its inputs' drivers and its output's loads, the other new gates
-# included, so that a cone
-# gathers between its fixed ends; the new gates are then legalized with
-# every other cell locked, and sized and buffered as in eco_apply.py. New
-# cells are those of the database that its start lacks; registers stay.
+# included, so that a cone gathers between its fixed ends; the new gates are then legalized with
+# every other cell locked, and sized as in eco_apply.py (repair_design may
+# buffer a new gate's net for slew; repair_timing only sizes and swaps
+# threshold voltage). New cells are those of the database that its start
+# lacks; registers stay on the spare flops that eco_apply.py gave them.
 
 import os
 import sys
@@ -54,74 +55,9 @@ say(f"{len(new)} cells new to the start, {len(movable)} gates to place")
 nets = [n for n in open(nets_file).read().split() if n]
 
 
-def centre_of(iterms):
-    points = [location(i.getInst()) for i in iterms]
-    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-
-
 def location(inst):
     box = inst.getBBox()
     return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
-
-
-def distance(a, b):
-    return abs(a[0] - b[0]) + abs(a[1] - b[1])
-
-
-# A new register on a spare flop moves to the free spare flop nearest to
-# the logic that reads it: ECO 2's N registers drive the pointer loop, and
-# their write data is stable for many cycles. The scan chains keep their
-# flops: the register's data input and its readers move to the other flop.
-units = block.getDbUnitsPerMicron()
-for reg in [i for i in new if i.getMaster().isSequential()]:
-    qn = reg.findITerm("QN").getNet()
-    readers = [i for i in qn.getITerms() if i.isInputSignal() and i.getMTerm().getName() != "SI"]
-    if not readers:
-        continue
-    # The old cells that the register reaches through new gates
-    new_names = {i.getName() for i in movable}
-    ends, frontier, visited = [], [qn], set()
-    while frontier:
-        net = frontier.pop()
-        for iterm in net.getITerms():
-            inst = iterm.getInst()
-            if not iterm.isInputSignal() or iterm.getMTerm().getName() == "SI" or inst.getName() in visited:
-                continue
-            visited.add(inst.getName())
-            if inst.getName() in new_names:
-                for out in inst.getITerms():
-                    if out.isOutputSignal() and out.getNet() is not None:
-                        frontier.append(out.getNet())
-            else:
-                ends.append(iterm)
-    if not ends:
-        continue
-    here = centre_of(ends)
-    free = [i for i in block.getInsts() if i.getName().startswith("spare_") and i.getMaster().isSequential()]
-    best = min(free, key=lambda f: distance(location(f), here))
-    if distance(location(best), here) > distance(location(reg), here) - 10 * units:
-        say(f"register {reg.getName()} stays on its flop, {distance(location(reg), here) / units:.1f} um from the {len(ends)} cells that it reaches")
-        continue
-    d_reg, d_best = reg.findITerm("D"), best.findITerm("D")
-    data, tie = d_reg.getNet(), d_best.getNet()
-    d_reg.disconnect()
-    d_best.disconnect()
-    d_reg.connect(tie)
-    d_best.connect(data)
-    target = best.findITerm("QN").getNet()
-    if target is None:
-        target = odb.dbNet_create(block, f"{step}_{best.getName()}_qn")
-        best.findITerm("QN").connect(target)
-    for iterm in readers:
-        iterm.disconnect()
-        iterm.connect(target)
-    nets += [data.getName(), tie.getName(), qn.getName(), target.getName()]
-    reg_name, best_name = reg.getName(), best.getName()
-    reg.rename(f"{step}_swap_tmp")
-    best.rename(reg_name)
-    reg.rename(best_name)
-    say(f"register {reg_name} moves to spare flop {best_name}, {distance(location(best), here) / units:.1f} um from its readers")
-new = [i for i in block.getInsts() if i.getName() not in start_names]
 
 
 position = {i.getName(): location(i) for i in block.getInsts() if i.isPlaced()}

@@ -179,6 +179,38 @@ A record follows for each run that decided something.
      - 81 added or moved
      - `r12-eco-steps`_
 
+   * - ECO 1b
+     - difference patch with a repair buffer; GDS and full sign-off,
+       SIGNOFF FAIL (27 checks pass)
+     - +24.3 (sign-off, SS)
+     - 0.0
+     - +2.8 (sign-off, FF)
+     - -
+     - 2 (sign-off routing and deck: corner spacing)
+     - 3 added, 1 removed
+     - `r13-eco-by-difference`_
+
+   * - ECO 1c
+     - difference patch without buffers; GDS, sign-off stopped after
+       slack
+     - -11.3 (sign-off, SS)
+     - -0.019
+     - -
+     - -
+     - 0 (own rule check at the rerouted nets)
+     - 2 added, 1 removed
+     - `r13-eco-by-difference`_
+
+   * - ECO 2b
+     - difference patch, gathered and sized; not routed
+     - -138.3 (placement estimate)
+     - -
+     - -
+     - -
+     - -
+     - 81 added or moved, 34 removed
+     - `r13-eco-by-difference`_
+
 .. _r01-first-placement: r01-first-placement.rst
 .. _r02-scan-enable: r02-scan-enable.rst
 .. _r03-first-clock-tree: r03-first-clock-tree.rst
@@ -191,3 +223,4 @@ A record follows for each run that decided something.
 .. _r10-closure: r10-closure.rst
 .. _r11-signoff-pass: r11-signoff-pass.rst
 .. _r12-eco-steps: r12-eco-steps.rst
+.. _r13-eco-by-difference: r13-eco-by-difference.rst

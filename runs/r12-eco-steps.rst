@@ -155,7 +155,9 @@ and the netlist check against the resynthesis, find no difference on their
 2,048 random patterns, nor on a trial with biased patterns (each register
 and input at 1 with a probability of 1/4, 1/8, 3/4 or 7/8, by a copy of the
 script that was not kept).
-The cause is not found.
+The cause was not found in this record; the run record "ECO layouts by
+the netlists' difference" (section Cause of the logic difference) finds it
+in the layout patch by a proof.
 The differing registers are those that the substitution's net feeds, and
 both own checks are random-pattern comparisons, which are weaker than a
 proof and do not show the netlist right.

@@ -52,13 +52,19 @@ The ECO stage's repair on the routed database (`LLTX_ECO_REPAIR=1`) is not neede
 
 The base's release run (`signoff run signoff/lltx.toml --release`, with the committed LEF, Liberty and SDC views held equal to a fresh build) also ends with SIGNOFF PASS.
 
-The ECO revision is **not signed off**, and release 1.0 is not made (runs/r12-eco-steps.rst).
+The ECO revision is **not signed off**, and release 1.0 is not made (runs/r12-eco-steps.rst, runs/r13-eco-by-difference.rst).
 Its patches, benches, models and sign-off configurations (signoff/lltx_eco1.toml and signoff/lltx_eco2.toml) are in place, and its function checks pass on the patched RTL.
-Each step's netlist is the start netlist with the changed logic taken from the resynthesized RTL (`make eco2-netlist`), the layout patch runs on the routed database, and the routing with held wires ends without router violations: ECO 1 adds or moves 8 cells and routes 62 nets, ECO 2 adds or moves 81 cells including the four N flops on spare flops.
-Sign-off of ECO 1 ends with SIGNOFF FAIL (20 checks pass), from three causes: setup misses by 319 ps at SS on 321 endpoints in the pointer loop, 7 pins break the slew limit and one the load limit on the patch's nets, 19 registers differ from the step's netlist (18 from the RTL; gate simulation, power and IR fail on the same logic), and the routing check and the deck find 29 and 7 corner-spacing markers between rerouted nets and held wires, which the scratch session's router did not count.
-The own checks compare with random patterns and find no difference there, so the cause is not found yet; they are weaker than a proof.
-ECO 2's routing was stopped, since its start database fails.
-The next steps are a proof of each substitution and of the step's netlist, a timing-aware choice of the substitution with sizing and buffering of the patch, and then both steps' sign-off and the ECO revision's views.
+Each step's netlist (`files.synth`) is the start netlist with the changed logic taken from the resynthesized RTL (`make eco2-netlist`).
+The layout patch applies the difference between the start netlist and the step's netlist by name to the routed database (`flow/eco_apply.py`), and the patch stage proves the patched database's netlist equal to the step's netlist with Yosys and ABC (`flow/eco_prove.py`) before routing.
+The earlier layout patch, which matched the database by random signatures, left 19 registers wrong; the proof found them, and the new patch proves equal.
+ECO 1's patch adds 2 cells (an AND2 and a NAND2) and removes 1, and routes 6 nets.
+With a repair buffer on the late pointer net (commit bb2215c), its sign-off failed only on two corner-spacing markers of the buffer's net against held wires, with setup +24.3 ps at SS and equivalence, RTL match, gate simulation, power, IR and the frozen table passing (ECO 1b in runs/index.rst).
+The scratch session's router does not count corner spacing against held wires, so the route stage now checks the rules around the rerouted nets in the whole block, where every wire is ordinary, and fails on a marker at them.
+The committed flow sizes without new buffers: its route has no marker at the rerouted nets, and sign-off missed setup by 11.3 ps at SS on four base paths through the pointer gate that the NAND2 loads (ECO 1c).
+A stage after routing (`flow/eco_vt.tcl`) then extracts the routed wires with the flow's rules, which read that miss exactly, and swaps the 16 LVT cells of those paths to SLVT (same size and pins, no wire changes): +38.9 ps at SS on the flow's extraction (ECO 1d).
+ECO 2's patch proves equal to its netlist (81 cells added or moved, the four N flops on spare flops), but its pointer loop misses 941 ps: the placement estimate's worst setup slack is -138.3 ps at SS after sizing (commit 98224e6), on `slot_ready` and the queue selects, from the N flops 175 um east of the pointer logic and the resynthesis's deep logic behind the late pointer net; it was not routed.
+Next steps: for ECO 2, N flops beside the pointer logic and a timing-driven restructuring of its two cones (a Shannon expansion on the late nets, `flow/eco_shannon.py`, proved equal but gained only 9 ps in a trial); then both steps' sign-off and release runs and the ECO revision's views.
+Known weakness: the netlist reader and the Liberty function reader are repeated in the ECO scripts (`flow/eco_patch.py`, `eco_apply.py`, `eco_prove.py`, `eco_shannon.py`), as `duplicates` lists; one shared module should serve them.
 
 runs/index.rst lists every run and what it decided.
 
@@ -93,7 +99,8 @@ The flow needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yos
 | `make eco-sources` | the ECO steps' patched copies of the RTL and bench in build/eco1 and build/eco2 |
 | `make eco-bench` | sign-off's function checks of each ECO step |
 | `make eco2-netlist` | each ECO step's resynthesis and netlist, with the check against the resynthesis |
-| `make eco1`, `make eco2` | each ECO step's layout: patch of the start database, routing with held wires, fill and GDS in build/eco1/layout and build/eco2/layout |
+| `make eco1`, `make eco2` | each ECO step's layout: patch of the start database by the netlists' difference with its proof, routing with held wires and its rule check, a flavor swap on the paths that miss setup, fill and GDS in build/eco1/layout and build/eco2/layout |
+| `make eco1-prove-bad`, `make eco2-prove-bad` | the patch proof failing on the start netlist against the step's netlist |
 | `make eco1-frozen`, `make eco2-frozen` | the macros and power grid of a step against its start database (`-bad` shows the check failing on a damaged copy) |
 | `make checks` | the project's own checks (scan shift, four-state reset, SLVT share, targets) |
 | `make signoff` | every stage from a clean checkout, the full sign-off run and the project's own checks |
@@ -105,6 +112,6 @@ The flow runs on 8 threads and detailed routing on 14, fixed in the Makefile, so
 The block is flat, so no flat-timing script stands beside sign-off: sign-off times the one level `lltx` with its macros.
 
 The test command that CI runs is `make ci`.
-It runs sign-off's function checks with coverage and mutants for the base and for each ECO step, both ECO steps' netlists with their check and its failing case, the flow through global placement with its floorplan and scan checks, and `signoff run --early` on the placed database.
+It runs sign-off's function checks with coverage and mutants for the base and for each ECO step, both ECO steps' netlists with their check and its failing case and the patch proof's failing cases, the flow through global placement with its floorplan and scan checks, and `signoff run --early` on the placed database.
 
 Build results go to `build/`, which is not committed.
