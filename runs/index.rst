@@ -201,6 +201,17 @@ A record follows for each run that decided something.
      - 2 added, 1 removed
      - `r13-eco-by-difference`_
 
+   * - ECO 1d
+     - ECO 1c with its slowed paths swapped to SLVT after routing; GDS
+       and full sign-off, SIGNOFF PASS (29 checks)
+     - +38.9 (sign-off, SS)
+     - 0.0
+     - +2.8 (sign-off, FF)
+     - -
+     - 0 (router and deck)
+     - 2 added, 1 removed, 16 swapped
+     - `r13-eco-by-difference`_
+
    * - ECO 2b
      - difference patch, gathered and sized; not routed
      - -138.3 (placement estimate)

@@ -203,3 +203,60 @@ Sign-off runs of this record
      - stopped after slack failed (-11.3 ps at SS on 4 endpoints);
        equivalence, frozen and LVS had passed before the stop
      - not recorded
+   * - ECO 1, the same with the flavor swap after routing (commit 6ac7685)
+     - SIGNOFF PASS, 29 checks passed, recorded in runs/signoff.csv
+     - nothing
+
+ECO 1 signed off
+================
+
+``signoff run signoff/lltx_eco1.toml --record`` on the GDS of commit
+6ac7685's flow ends with SIGNOFF PASS: 29 checks pass, none fails;
+antenna, rebuilt, levels and faults do not apply.
+
+.. list-table:: ECO 1 at sign-off (commit 6ac7685)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup
+     - Worst hold
+   * - func
+     - SS
+     - +38.9 ps (``u_packer.beat_group[3].word[39]`` to
+       ``u_encoder.stage1_crc[44]``, a path of the base)
+     - +20.7 ps
+   * - func
+     - TT
+     - +258.8 ps
+     - +11.8 ps
+   * - func
+     - FF
+     - +314.4 ps
+     - +2.8 ps
+   * - shift
+     - SS / TT / FF
+     - +4.62 / +4.71 / +4.76 ns
+     - +20.7 / +11.8 / +2.8 ps
+
+The pointer loop meets 941 ps at SS: its worst path in sign-off's report
+is +48.7 ps, from ``u_slot_input.input_valid[0]`` through ``_31265_``,
+``_31266_``, ``place9442``, ``_31269_``, ``_31271_``, ``place9056``,
+``_31275_`` (the gate that reads the patch's net), ``place8540``,
+``_33012_``, ``_33104_`` and ``_33105_`` to ``u_packer.carry[3]``
+(arrival 1,157.2 ps against a clock at the register of 1,260.2 ps).
+The slack before the patch (run 14) on this path was +24.7 ps; the swap of
+16 cells to SLVT raised it.
+
+- Frozen (sign-off): ports, pins, pin order, outline and clock tree
+  unchanged; 2 cells added, 1 removed, 16 resized (the flavor swaps),
+  none moved, 6 nets rerouted. The own check of macros and supply shapes
+  (``make eco1-frozen``): 10 macros and 89,751 supply shapes equal to run
+  14; it fails on a damaged copy (``make eco1-frozen-bad``).
+- Equivalence with the step's netlist and RTL match with the patched RTL
+  pass; gate simulation passes its 24 runs.
+- Slew: 0 pins over 320 ps, worst 302.5 ps (a base pin); capacitance 0
+  over.
+- Routing and deck: 0 markers; LVS (traced) passes.
+- IR drop: VDD 0.76%, VSS 0.75%; power 43.36 mW at TT on the workload.
+- Bench: 4 cycles a flit, latency 8 cycles; die 44,510 um2.

@@ -22,15 +22,16 @@ lltx_eco1,bench_flit_cycles,4
 lltx_eco1,bench_latency_cycles,8
 lltx_eco1,bench_workload_end_ns,3917.4
 lltx_eco1,bench_workload_start_ns,153.4
-lltx_eco1,cell_area_um2,5632.65
+lltx_eco1,cell_area_um2,5633.27
 lltx_eco1,core_area_um2,43584.7
 lltx_eco1,die_area_um2,44510.3
 lltx_eco1,excepted_endpoints,160
 lltx_eco1,exceptions,18
-lltx_eco1,hold_slack_ns,0.002763
+lltx_eco1,hold_slack_ns,0.002767
 lltx_eco1,max_delays_ns,10.941
 lltx_eco1,period_ns,0.941
-lltx_eco1,setup_slack_ns,-0.319235
+lltx_eco1,power_mw,43.3617
+lltx_eco1,setup_slack_ns,0.038905
 lltx_eco1,synth_cells,30959
 lltx_eco1,timed_endpoints,24646
-lltx_eco1,wire_length_um,859533
+lltx_eco1,wire_length_um,859093

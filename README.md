@@ -52,18 +52,31 @@ The ECO stage's repair on the routed database (`LLTX_ECO_REPAIR=1`) is not neede
 
 The base's release run (`signoff run signoff/lltx.toml --release`, with the committed LEF, Liberty and SDC views held equal to a fresh build) also ends with SIGNOFF PASS.
 
-The ECO revision is **not signed off**, and release 1.0 is not made (runs/r12-eco-steps.rst, runs/r13-eco-by-difference.rst).
-Its patches, benches, models and sign-off configurations (signoff/lltx_eco1.toml and signoff/lltx_eco2.toml) are in place, and its function checks pass on the patched RTL.
+The ECO revision is **not signed off**, and release 1.0 is not made: ECO 1 is signed off, ECO 2 is not (runs/r12-eco-steps.rst, runs/r13-eco-by-difference.rst).
+The patches, benches, models and sign-off configurations (signoff/lltx_eco1.toml and signoff/lltx_eco2.toml) are in place, and the function checks pass on the patched RTL.
 Each step's netlist (`files.synth`) is the start netlist with the changed logic taken from the resynthesized RTL (`make eco2-netlist`).
 The layout patch applies the difference between the start netlist and the step's netlist by name to the routed database (`flow/eco_apply.py`), and the patch stage proves the patched database's netlist equal to the step's netlist with Yosys and ABC (`flow/eco_prove.py`) before routing.
-The earlier layout patch, which matched the database by random signatures, left 19 registers wrong; the proof found them, and the new patch proves equal.
-ECO 1's patch adds 2 cells (an AND2 and a NAND2) and removes 1, and routes 6 nets.
-With a repair buffer on the late pointer net (commit bb2215c), its sign-off failed only on two corner-spacing markers of the buffer's net against held wires, with setup +24.3 ps at SS and equivalence, RTL match, gate simulation, power, IR and the frozen table passing (ECO 1b in runs/index.rst).
-The scratch session's router does not count corner spacing against held wires, so the route stage now checks the rules around the rerouted nets in the whole block, where every wire is ordinary, and fails on a marker at them.
-The committed flow sizes without new buffers: its route has no marker at the rerouted nets, and sign-off missed setup by 11.3 ps at SS on four base paths through the pointer gate that the NAND2 loads (ECO 1c).
-A stage after routing (`flow/eco_vt.tcl`) then extracts the routed wires with the flow's rules, which read that miss exactly, and swaps the 16 LVT cells of those paths to SLVT (same size and pins, no wire changes): +38.9 ps at SS on the flow's extraction (ECO 1d).
-ECO 2's patch proves equal to its netlist (81 cells added or moved, the four N flops on spare flops), but its pointer loop misses 941 ps: the placement estimate's worst setup slack is -138.3 ps at SS after sizing (commit 98224e6), on `slot_ready` and the queue selects, from the N flops 175 um east of the pointer logic and the resynthesis's deep logic behind the late pointer net; it was not routed.
-Next steps: for ECO 2, N flops beside the pointer logic and a timing-driven restructuring of its two cones (a Shannon expansion on the late nets, `flow/eco_shannon.py`, proved equal but gained only 9 ps in a trial); then both steps' sign-off and release runs and the ECO revision's views.
+The earlier layout patch, which matched the database by random signatures, left 19 registers wrong; the proof found them.
+The changed nets are routed with every other wire held, and the route stage then checks the rules around them in the whole block, where every wire is ordinary, and fails on a marker at them: the scratch session's router does not count corner spacing against held wires.
+A last stage extracts the routed wires with the flow's rules and swaps the LVT cells of any path that misses setup to their SLVT twins (`flow/eco_vt.tcl`; same size and pins, no wire changes).
+
+**ECO 1 is signed off**: `signoff run signoff/lltx_eco1.toml --record` on the GDS of commit 6ac7685's flow ends with SIGNOFF PASS, 29 checks passed.
+
+| ECO 1 figure | limit | measured (sign-off, commit 6ac7685) |
+|---|---|---|
+| Setup, func | slack >= 0 | +38.9 ps (SS), +258.8 ps (TT), +314.4 ps (FF); pointer loop +48.7 ps at SS |
+| Setup, shift | slack >= 0 | +4.62 / +4.71 / +4.76 ns |
+| Hold, both modes | slack >= 0 | +20.7 ps (SS), +11.8 ps (TT), +2.8 ps (FF) |
+| Patch | at most 300 cells added or moved | 2 added (AND2, NAND2), 1 removed, 16 swapped to SLVT, none moved, 6 nets rerouted |
+| Frozen ports, pins, pin order, outline, clock tree | unchanged | unchanged; macros and 89,751 supply shapes equal to run 14 (`make eco1-frozen`) |
+| Equivalence, RTL match, gate simulation | pass | pass |
+| Slew, capacitance | 320 ps, Liberty limits | 0 over; worst slew 302.5 ps |
+| Routing, deck, LVS | no marker, open or short | 0, passes |
+| IR drop, power | at most 3% | VDD 0.76%, VSS 0.75%; 43.36 mW at TT |
+| Throughput, latency, die | 4.0 cycles, 9 cycles, 44,505 to 44,515 um2 | 4, 8, 44,510 um2 |
+
+ECO 2's patch proves equal to its netlist (81 cells added or moved, the four N flops on spare flops), but its pointer loop misses 941 ps: the placement estimate's worst setup slack is -138.3 ps at SS after sizing (commit 98224e6, on ECO 1 before the flavor swap), on `slot_ready` and the queue selects, from the N flops 175 um east of the pointer logic and the resynthesis's deep logic behind the late pointer net; it was not routed or signed off.
+Next steps: for ECO 2, N flops beside the pointer logic and a timing-driven restructuring of its two cones (a Shannon expansion on the late nets, `flow/eco_shannon.py`, proved equal but gained only 9 ps in a trial); then its routing and sign-off, the ECO revision's views, and the release runs.
 Known weakness: the netlist reader and the Liberty function reader are repeated in the ECO scripts (`flow/eco_patch.py`, `eco_apply.py`, `eco_prove.py`, `eco_shannon.py`), as `duplicates` lists; one shared module should serve them.
 
 runs/index.rst lists every run and what it decided.
