@@ -222,6 +222,16 @@ A record follows for each run that decided something.
      - 81 added or moved, 34 removed
      - `r13-eco-by-difference`_
 
+   * - ECO 2c
+     - the same patch on ECO 1's signed-off database; not routed
+     - -116.2 (placement estimate)
+     - -
+     - -
+     - -
+     - -
+     - 81 added or moved, 34 removed
+     - `r13-eco-by-difference`_
+
 .. _r01-first-placement: r01-first-placement.rst
 .. _r02-scan-enable: r02-scan-enable.rst
 .. _r03-first-clock-tree: r03-first-clock-tree.rst

@@ -182,6 +182,9 @@ that it reaches first kept them in place (the register's own hold loop
 counted among its readers) and, once corrected, took the READY group
 flops but left the estimate at -638.7 ps before sizing, and the sizing
 then stopped on RSZ-3006; it is not kept.
+On ECO 1's signed-off database (commit 2325c23's flow, without the flop
+rule) the same patch proves equal to the step's netlist again, and the
+estimate is -281.7 ps before sizing and -116.2 ps after.
 ECO 2 was not routed or signed off in this record.
 
 Sign-off runs of this record
@@ -213,6 +216,9 @@ ECO 1 signed off
 ``signoff run signoff/lltx_eco1.toml --record`` on the GDS of commit
 6ac7685's flow ends with SIGNOFF PASS: 29 checks pass, none fails;
 antenna, rebuilt, levels and faults do not apply.
+The release run (``--release``, its own output folder) on the same GDS
+also ends with SIGNOFF PASS, 30 checks passed.
+The step has no views of its own: the ECO revision's views are ECO 2's.
 
 .. list-table:: ECO 1 at sign-off (commit 6ac7685)
    :header-rows: 1
