@@ -96,7 +96,7 @@ runs/index.rst lists every run and what it decided.
 
 The sign-off is the installed `signoff` command, which this project needs but does not contain.
 Only its verdict SIGNOFF PASS counts as signed off.
-The flow needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator and Icarus Verilog.
+The flow needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang` and its `yosys-abc`, OpenROAD, Verilator and Icarus Verilog.
 `make model` also needs the Debian package rumur.
 
 ## Building
