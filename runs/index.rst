@@ -223,7 +223,8 @@ A record follows for each run that decided something.
      - `r13-eco-by-difference`_
 
    * - ECO 2c
-     - the same patch on ECO 1's signed-off database; not routed
+     - the same patch on ECO 1's signed-off database; routing stopped
+       (first round: 10 router violations)
      - -116.2 (placement estimate)
      - -
      - -

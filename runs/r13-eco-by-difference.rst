@@ -185,7 +185,12 @@ then stopped on RSZ-3006; it is not kept.
 On ECO 1's signed-off database (commit 2325c23's flow, without the flop
 rule) the same patch proves equal to the step's netlist again, and the
 estimate is -281.7 ps before sizing and -116.2 ps after.
-ECO 2 was not routed or signed off in this record.
+Its routing was started once on that database, to see the router on a
+patch of its size: the scratch session's first round ended with 10
+violations after 1,069 s on 12 threads (516 after the first pass), and
+named 6 held nets; the second round, with them released, was stopped
+unfinished when this record was written.
+ECO 2 was not signed off in this record.
 
 Sign-off runs of this record
 ============================

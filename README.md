@@ -75,7 +75,7 @@ A last stage extracts the routed wires with the flow's rules and swaps the LVT c
 | IR drop, power | at most 3% | VDD 0.76%, VSS 0.75%; 43.36 mW at TT |
 | Throughput, latency, die | 4.0 cycles, 9 cycles, 44,505 to 44,515 um2 | 4, 8, 44,510 um2 |
 
-ECO 2's patch proves equal to its netlist (81 cells added or moved, the four N flops on spare flops), but its pointer loop misses 941 ps: the placement estimate's worst setup slack is -116.2 ps at SS after sizing, on ECO 1's signed-off database (commit 2325c23's flow; -281.7 ps before sizing), on `slot_ready` and the queue selects, from the N flops 175 um east of the pointer logic and the resynthesis's deep logic behind the late pointer net; it was not routed or signed off (ECO 2c in runs/index.rst).
+ECO 2's patch proves equal to its netlist (81 cells added or moved, the four N flops on spare flops), but its pointer loop misses 941 ps: the placement estimate's worst setup slack is -116.2 ps at SS after sizing, on ECO 1's signed-off database (commit 2325c23's flow; -281.7 ps before sizing), on `slot_ready` and the queue selects, from the N flops 175 um east of the pointer logic and the resynthesis's deep logic behind the late pointer net; its routing was stopped unfinished (first round: 10 router violations after 1,069 s), and it is not signed off (ECO 2c in runs/index.rst).
 Next steps: for ECO 2, N flops beside the pointer logic and a timing-driven restructuring of its two cones (a Shannon expansion on the late nets, `flow/eco_shannon.py`, proved equal but gained only 9 ps in a trial); then its routing and sign-off, the ECO revision's views, and the release runs.
 Known weakness: the netlist reader and the Liberty function reader are repeated in the ECO scripts (`flow/eco_patch.py`, `eco_apply.py`, `eco_prove.py`, `eco_shannon.py`), as `duplicates` lists; one shared module should serve them.
 
