@@ -98,13 +98,15 @@ ECO_VT_THREADS := 4
 # placed and sized by flow/eco_apply.py alone, without new buffers: a
 # repair buffer on the late pointer net kept sign-off's setup at +24.3 ps
 # but its net broke corner spacing twice against held wires.
-ECO_APPLY_ENV := ECO_REPAIR=0$(space)
+ECO_APPLY_ENV := ECO_REPAIR=0 ECO_FLOPS_NEAR=u_cfg_regs.headroom=_31269_$(space)
 # $(1) step, $(2) start database
 ECO_TIMING = ECO_STEP=$(1) ECO_START_ODB=$(2) ECO_OUT_ODB=build/$(1)/layout/patched.odb ECO_OUT_VERILOG=build/$(1)/layout/patched.v ECO_NETS=build/$(1)/layout/nets.txt FLOW_HOME=$(FLOW_HOME) $(ECO_REPAIR_MARGINS) $(ECO_APPLY) flow/eco_timing.py > build/$(1)/layout/timing.log 2>&1 && grep "^eco_timing" build/$(1)/layout/timing.log && $(space)
 
 # $(1) step, $(2) start netlist, $(3) start database, $(4) stage that makes the
 # start database, $(5) stage that makes the start netlist, $(6) settings of
-# the patch, $(7) a command between the patch and its proof, $(8) its inputs
+# the patch, $(7) a command between the patch and its proof, $(8) its inputs,
+# $(9) the netlist step's start when it is not $(2), $(10) a command after the
+# netlist step's check
 define eco_step
 .PHONY: $(1)-synth $(1)-netlist $(1)-patch $(1)-route $(1)-vt $(1)-final $(1)
 $(1)-synth: build/$(1)/sources.done
@@ -114,8 +116,8 @@ $(1)-synth: build/$(1)/sources.done
 
 $(1)-netlist: $(1)-synth $(5)
 	@$(STAGE) $(1)-netlist build/$(1)/synth/1_2_yosys.v \
-	  'ECO_STEP=$(1)n ECO_BASE_NETLIST=$(2) ECO_NEW_NETLIST=build/$(1)/synth/resynth.v ECO_START_ODB=$(2) ECO_OUT_ODB=build/$(1)/synth/1_2_yosys.v ECO_NETS=/dev/null ECO_REPORT=build/$(1)/synth/patch.rpt ECO_SCRIPT=flow/eco_patch.py $(ECO_PYTHON) flow/eco_patch.py > build/$(1)/synth/patch.log 2>&1 && ECO_CHECK=1 ECO_STEP=check ECO_BASE_NETLIST=build/$(1)/synth/1_2_yosys.v ECO_NEW_NETLIST=build/$(1)/synth/resynth.v ECO_START_ODB=build/$(1)/synth/1_2_yosys.v ECO_OUT_ODB=none ECO_NETS=none ECO_REPORT=none $(ECO_PYTHON) flow/eco_patch.py | grep "^eco_patch"' \
-	  build/$(1)/synth/resynth.v $(2) flow/eco_patch.py
+	  'ECO_STEP=$(1)n ECO_BASE_NETLIST=$(or $(9),$(2)) ECO_NEW_NETLIST=build/$(1)/synth/resynth.v ECO_START_ODB=$(or $(9),$(2)) ECO_OUT_ODB=build/$(1)/synth/1_2_yosys.v ECO_NETS=/dev/null ECO_REPORT=build/$(1)/synth/patch.rpt ECO_SCRIPT=flow/eco_patch.py $(ECO_PYTHON) flow/eco_patch.py > build/$(1)/synth/patch.log 2>&1 && ECO_CHECK=1 ECO_STEP=check ECO_BASE_NETLIST=build/$(1)/synth/1_2_yosys.v ECO_NEW_NETLIST=build/$(1)/synth/resynth.v ECO_START_ODB=build/$(1)/synth/1_2_yosys.v ECO_OUT_ODB=none ECO_NETS=none ECO_REPORT=none $(ECO_PYTHON) flow/eco_patch.py | grep "^eco_patch"$(10)' \
+	  build/$(1)/synth/resynth.v $(or $(9),$(2)) flow/eco_patch.py$(if $(10), flow/eco_prove.py)
 
 $(1)-patch: $(1)-netlist $(4)
 	@mkdir -p build/$(1)/layout
@@ -152,8 +154,34 @@ $(1)-final: $(1)-vt
 
 $(1): $(1)-final
 endef
+# ECO 2's netlist against the patched RTL's netlist, a proof on the points
+# whose logic reads the rectification or the netlist step's new cells; the
+# other points keep ECO 1's logic, which the resynthesis maps in another
+# structure, and are compared on random patterns by the netlist check
+ECO2_NETLIST_PROVE := $(space)&& ECO_PROVE_CELLS=eco2_rectify,eco2n_ python3 flow/eco_prove.py build/eco2/synth/resynth.v build/eco2/synth/1_2_yosys.v build/eco2/synth/prove
+
 $(eval $(call eco_step,eco1,$(RESULTS)/1_2_yosys.v,$(RESULTS)/6_final.odb,final,synth))
-$(eval $(call eco_step,eco2,build/eco1/synth/1_2_yosys.v,build/eco1/layout/6_final.odb,eco1,eco1-netlist,$(ECO_APPLY_ENV),$(call ECO_TIMING,eco2,build/eco1/layout/6_final.odb),flow/eco_timing.py))
+$(eval $(call eco_step,eco2,build/eco1/synth/1_2_yosys.v,build/eco1/layout/6_final.odb,eco1,eco2-rectify,$(ECO_APPLY_ENV),$(call ECO_TIMING,eco2,build/eco1/layout/6_final.odb),flow/eco_timing.py,build/eco2/synth/rectified.v,$(ECO2_NETLIST_PROVE)))
+
+# ECO 2 enters ECO 1's netlist at three early pins of the pointer loop
+# (eco/eco2/rectify.sv, mapped and connected by flow/eco_rectify.py): the
+# netlist step starts from that netlist, so the loop keeps its gates, and
+# builds only the headroom registers' and the read data's new logic. The
+# step's netlist is then proved equal to the patched RTL's netlist.
+.PHONY: eco2-rectify eco2-netlist-prove
+eco2-rectify: eco1-netlist eco2-synth
+	@$(STAGE) eco2-rectify build/eco2/synth/rectified.v \
+	  'python3 flow/eco_rectify.py eco/eco2/rectify.sv build/eco1/synth/1_2_yosys.v build/eco2/synth/resynth.v build/eco2/synth/rectified.v build/eco2/synth/rectify | tee build/eco2/synth/rectify.log | grep "^eco_rectify"' \
+	  eco/eco2/rectify.sv build/eco1/synth/1_2_yosys.v build/eco2/synth/resynth.v flow/eco_rectify.py
+
+# Show that the proof fails on a bad input: the rectified netlist before the
+# netlist step, whose headroom registers and read data lack their logic
+eco2-netlist-prove-bad: eco2-netlist
+	@if ECO_PROVE_CELLS=eco2_rectify,eco2n_ python3 flow/eco_prove.py build/eco2/synth/resynth.v build/eco2/synth/rectified.v build/eco2/synth/prove_bad > build/eco2/synth/prove_bad.log 2>&1; then \
+	  cat build/eco2/synth/prove_bad.log; echo "eco: eco2: the netlist proof passed the rectified netlist before the netlist step"; exit 1; \
+	else \
+	  tail -1 build/eco2/synth/prove_bad.log; echo "eco: eco2: the netlist proof fails on the rectified netlist before the netlist step, as it must"; \
+	fi
 
 .PHONY: eco-synth eco-layout
 eco-synth: eco1-synth eco2-synth

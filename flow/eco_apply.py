@@ -279,11 +279,24 @@ def neighbours(name):
     return points
 
 
+# ECO_FLOPS_NEAR, "PREFIX=CELL ...": a new register whose name starts with
+# PREFIX takes the spare flop nearest to the start cell CELL instead, for a
+# register whose critical loads are new gates in front of that cell
+flops_near = {}
+for item in os.environ.get("ECO_FLOPS_NEAR", "").split():
+    prefix, _, cell = item.partition("=")
+    if cell not in db_insts:
+        stop(f"ECO_FLOPS_NEAR: no cell {cell}")
+    flops_near[prefix] = db_insts[cell]
 for name in added:
     cell_type, pins = new.insts[name]
     if not db.findMaster(cell_type).isSequential():
         continue
     points = neighbours(name) or [(0, 0)]
+    for prefix, cell in flops_near.items():
+        if name.startswith(prefix):
+            points = [location(cell)]
+            say(f"new register {name} goes near {cell.getName()}")
     here = centre(points)
     free = [f for f in spare_flops if f not in flops_taken.values()]
     if not free:

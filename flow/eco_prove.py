@@ -245,7 +245,33 @@ def combinational(path, module):
                 return found
         stop(f"{path}: clock {clock} does not end")
 
-    results = {}
+    # Nets that read a named cell, forward from the named cells' outputs
+    # through combinational cells
+    tainted = set()
+    if named:
+        loads = {}
+        for name, (cell_type, pins) in insts.items():
+            for pin, net in pins.items():
+                if direction(cell_type, pin) == "input":
+                    loads.setdefault(net, []).append(name)
+        for left, right in assigns:
+            loads.setdefault(right, []).append(("assign", left))
+        stack = [net for name, (cell_type, pins) in insts.items() if name.startswith(named)
+                 for pin, net in pins.items() if direction(cell_type, pin) == "output"]
+        while stack:
+            net = stack.pop()
+            if net in tainted:
+                continue
+            tainted.add(net)
+            for load in loads.get(net, ()):
+                if isinstance(load, tuple):
+                    stack.append(load[1])
+                    continue
+                cell_type, pins = insts[load]
+                if not state_cell(cell_type):
+                    stack.extend(n for p, n in pins.items() if direction(cell_type, p) == "output")
+
+    results, roots = {}, {}
     for name, (cell_type, pins) in sorted(insts.items()):
         if name.startswith("spare_") and state_cell(cell_type):
             continue
@@ -259,18 +285,38 @@ def combinational(path, module):
                 condition = value(enable) + (f" | {value(scan)}" if scan else "")
                 next_state = f"(({condition}) ? {next_state} : ~{identifier(key)})"
             results[f"R:{name}"] = next_state
+            roots[f"R:{name}"] = [net for pin, net in pins.items() if pin != "CLK" and direction(cell_type, pin) == "input"]
+            roots[f"R:{name}"] += [e for enable in enables(pins["CLK"]) for e in enable if e]
+            if name.startswith(named):
+                roots[f"R:{name}"].append(None)
         elif cell_type.startswith("fakeram"):
             for pin, net in sorted(pins.items()):
                 if direction(cell_type, pin) == "input":
                     results[f"M:{name}/{pin}"] = value(net)
+                    roots[f"M:{name}/{pin}"] = [net]
     for port in outputs:
         if not port.startswith("scan_out"):
             results[f"O:{port}"] = value(port)
-    return cut, results, lines
+            roots[f"O:{port}"] = [port]
+    touched = None
+    if named:
+        touched = {key for key, nets in roots.items() if None in nets or any(n in tainted for n in nets)}
+    return cut, results, lines, touched
 
 
-step_cut, step_results, step_lines = combinational(step_netlist, "gold")
-database_cut, database_results, database_lines = combinational(database_netlist, "gate")
+# ECO_PROVE_CELLS, name prefixes split by commas: only the points whose
+# logic in the second netlist reads a cell so named are compared, for a
+# netlist that differs from the first in its other logic's structure only
+named = tuple(p for p in os.environ.get("ECO_PROVE_CELLS", "").split(",") if p)
+step_cut, step_results, step_lines, _ = combinational(step_netlist, "gold")
+database_cut, database_results, database_lines, touched = combinational(database_netlist, "gate")
+if named:
+    if not touched:
+        stop(f"no point reads a cell named {', '.join(named)}")
+    left = len(database_results) - len(touched)
+    step_results = {k: v for k, v in step_results.items() if k in touched or k not in database_results}
+    database_results = {k: v for k, v in database_results.items() if k in touched}
+    print(f"eco_prove: {left} points whose logic reads no cell named {', '.join(named)} are not compared", flush=True)
 
 # A flow's copy of a register is compared with its original's next state
 for key in list(database_results):

@@ -9,7 +9,8 @@
 # every other cell locked, and sized as in eco_apply.py (repair_design may
 # buffer a new gate's net for slew; repair_timing only sizes and swaps
 # threshold voltage). New cells are those of the database that its start
-# lacks; registers stay on the spare flops that eco_apply.py gave them.
+# lacks; registers stay on the spare flops that eco_apply.py gave them. A
+# new buffer driven by a start cell stays at that cell.
 
 import os
 import sys
@@ -75,6 +76,20 @@ for inst in movable:
             if other.getInst() != inst and (other.isOutputSignal() if iterm.isInputSignal() else other.isInputSignal()):
                 others.append(other.getInst().getName())
     links[inst.getName()] = [o for o in others if o in position]
+    # A new buffer on a start cell's output is that cell's repeater: it sits
+    # at the cell, which then drives a short stub, and the buffer the long wire
+    if inst.getMaster().getName().startswith("BUF"):
+        drivers = [other.getInst().getName() for iterm in inst.getITerms() if iterm.isInputSignal()
+                   and iterm.getNet() is not None for other in iterm.getNet().getITerms()
+                   if other.isOutputSignal() and other.getInst().getName() in start_names]
+        if drivers:
+            links[inst.getName()] = drivers
+# and its loads are not drawn toward it
+repeaters = {name for name, others in links.items() if others and all(o in start_names for o in others)
+             and block.findInst(name).getMaster().getName().startswith("BUF")}
+for name in links:
+    if name not in repeaters:
+        links[name] = [o for o in links[name] if o not in repeaters]
 for _ in range(rounds):
     for name in sorted(names):
         points = [position[o] for o in links[name]]
@@ -95,8 +110,18 @@ tcl("detailed_placement")
 for inst in locked:
     inst.setPlacementStatus("PLACED")
 
-# Size and buffer the new gates with every other cell and net held
-free_nets = {block.findNet(n) for n in nets} - {None}
+# Size and buffer the new gates with every other cell and net held. A net
+# that a start cell drives stays held too: the resizer cannot buffer a net
+# with held loads (RSZ-3006), and a patch that needs a repeater on a start
+# net places its own buffer.
+new_names = {i.getName() for i in new}
+
+
+def driven_by_new(net):
+    return any(iterm.isOutputSignal() and iterm.getInst().getName() in new_names for iterm in net.getITerms())
+
+
+free_nets = {net for net in (block.findNet(n) for n in nets) if net is not None and driven_by_new(net)}
 held = []
 for inst in block.getInsts():
     if inst not in movable and not inst.isDoNotTouch():
@@ -118,6 +143,8 @@ tcl(f"""
   estimate_parasitics -placement
   puts "eco_timing: worst setup slack at the placement estimate before repair:"
   report_worst_slack -max -digits 1
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+  report_checks -path_delay max -fields {{fanout cap}} -digits 1
   repair_design {margins}
   repair_timing -setup -setup_margin {os.environ.get('SETUP_SLACK_MARGIN', '60')} -skip_gate_cloning -skip_pin_swap -skip_buffering -skip_buffer_removal
 """)
@@ -141,6 +168,8 @@ tcl("""
   estimate_parasitics -placement
   puts "eco_timing: worst setup slack at the placement estimate after repair:"
   report_worst_slack -max -digits 1
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+  report_checks -path_delay max -fields {fanout cap} -digits 1
 """)
 total = len([i for i in block.getInsts() if i.getName() not in start_names])
 say(f"cells added or moved: {total}")
