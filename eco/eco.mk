@@ -155,10 +155,12 @@ $(1)-final: $(1)-vt
 $(1): $(1)-final
 endef
 # ECO 2's netlist against the patched RTL's netlist, a proof on the points
-# whose logic reads the rectification or the netlist step's new cells; the
+# whose logic reads a cell that ECO 1's netlist lacks or connects otherwise
+# (the rectification, the netlist step's new cells, the new registers); the
 # other points keep ECO 1's logic, which the resynthesis maps in another
-# structure, and are compared on random patterns by the netlist check
-ECO2_NETLIST_PROVE := $(space)&& ECO_PROVE_CELLS=eco2_rectify,eco2n_ python3 flow/eco_prove.py build/eco2/synth/resynth.v build/eco2/synth/1_2_yosys.v build/eco2/synth/prove
+# structure (a whole proof was not decided in 1,800 s), and are compared on
+# random patterns by the netlist check
+ECO2_NETLIST_PROVE := $(space)&& ECO_PROVE_START=build/eco1/synth/1_2_yosys.v python3 flow/eco_prove.py build/eco2/synth/resynth.v build/eco2/synth/1_2_yosys.v build/eco2/synth/prove
 
 $(eval $(call eco_step,eco1,$(RESULTS)/1_2_yosys.v,$(RESULTS)/6_final.odb,final,synth))
 $(eval $(call eco_step,eco2,build/eco1/synth/1_2_yosys.v,build/eco1/layout/6_final.odb,eco1,eco2-rectify,$(ECO_APPLY_ENV),$(call ECO_TIMING,eco2,build/eco1/layout/6_final.odb),flow/eco_timing.py,build/eco2/synth/rectified.v,$(ECO2_NETLIST_PROVE)))
@@ -177,7 +179,7 @@ eco2-rectify: eco1-netlist eco2-synth
 # Show that the proof fails on a bad input: the rectified netlist before the
 # netlist step, whose headroom registers and read data lack their logic
 eco2-netlist-prove-bad: eco2-netlist
-	@if ECO_PROVE_CELLS=eco2_rectify,eco2n_ python3 flow/eco_prove.py build/eco2/synth/resynth.v build/eco2/synth/rectified.v build/eco2/synth/prove_bad > build/eco2/synth/prove_bad.log 2>&1; then \
+	@if ECO_PROVE_START=build/eco1/synth/1_2_yosys.v python3 flow/eco_prove.py build/eco2/synth/resynth.v build/eco2/synth/rectified.v build/eco2/synth/prove_bad > build/eco2/synth/prove_bad.log 2>&1; then \
 	  cat build/eco2/synth/prove_bad.log; echo "eco: eco2: the netlist proof passed the rectified netlist before the netlist step"; exit 1; \
 	else \
 	  tail -1 build/eco2/synth/prove_bad.log; echo "eco: eco2: the netlist proof fails on the rectified netlist before the netlist step, as it must"; \

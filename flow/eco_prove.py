@@ -245,10 +245,12 @@ def combinational(path, module):
                 return found
         stop(f"{path}: clock {clock} does not end")
 
-    # Nets that read a named cell, forward from the named cells' outputs
+    # Nets that read a changed cell, forward from the changed cells' outputs
     # through combinational cells
     tainted = set()
-    if named:
+    changed = set()
+    if start_insts is not None and module == "gate":
+        changed = {name for name, cell in insts.items() if start_insts.get(name) != cell}
         loads = {}
         for name, (cell_type, pins) in insts.items():
             for pin, net in pins.items():
@@ -256,7 +258,7 @@ def combinational(path, module):
                     loads.setdefault(net, []).append(name)
         for left, right in assigns:
             loads.setdefault(right, []).append(("assign", left))
-        stack = [net for name, (cell_type, pins) in insts.items() if name.startswith(named)
+        stack = [net for name, (cell_type, pins) in insts.items() if name in changed
                  for pin, net in pins.items() if direction(cell_type, pin) == "output"]
         while stack:
             net = stack.pop()
@@ -287,7 +289,7 @@ def combinational(path, module):
             results[f"R:{name}"] = next_state
             roots[f"R:{name}"] = [net for pin, net in pins.items() if pin != "CLK" and direction(cell_type, pin) == "input"]
             roots[f"R:{name}"] += [e for enable in enables(pins["CLK"]) for e in enable if e]
-            if name.startswith(named):
+            if name in changed:
                 roots[f"R:{name}"].append(None)
         elif cell_type.startswith("fakeram"):
             for pin, net in sorted(pins.items()):
@@ -299,24 +301,27 @@ def combinational(path, module):
             results[f"O:{port}"] = value(port)
             roots[f"O:{port}"] = [port]
     touched = None
-    if named:
+    if changed:
         touched = {key for key, nets in roots.items() if None in nets or any(n in tainted for n in nets)}
     return cut, results, lines, touched
 
 
-# ECO_PROVE_CELLS, name prefixes split by commas: only the points whose
-# logic in the second netlist reads a cell so named are compared, for a
-# netlist that differs from the first in its other logic's structure only
-named = tuple(p for p in os.environ.get("ECO_PROVE_CELLS", "").split(",") if p)
+# ECO_PROVE_START, a netlist: only the points whose logic in the second
+# netlist reads a cell that the start netlist lacks or connects otherwise
+# (a new register included) are compared, for a second netlist that keeps
+# the start's other logic, which the first maps in another structure
+start_insts = None
+if os.environ.get("ECO_PROVE_START"):
+    start_insts = read(os.environ["ECO_PROVE_START"])[2]
 step_cut, step_results, step_lines, _ = combinational(step_netlist, "gold")
 database_cut, database_results, database_lines, touched = combinational(database_netlist, "gate")
-if named:
+if start_insts is not None:
     if not touched:
-        stop(f"no point reads a cell named {', '.join(named)}")
+        stop(f"no point of {database_netlist} reads a cell that differs from {os.environ['ECO_PROVE_START']}")
     left = len(database_results) - len(touched)
     step_results = {k: v for k, v in step_results.items() if k in touched or k not in database_results}
     database_results = {k: v for k, v in database_results.items() if k in touched}
-    print(f"eco_prove: {left} points whose logic reads no cell named {', '.join(named)} are not compared", flush=True)
+    print(f"eco_prove: {left} points whose logic is the start netlist's are not compared", flush=True)
 
 # A flow's copy of a register is compared with its original's next state
 for key in list(database_results):

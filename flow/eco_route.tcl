@@ -88,7 +88,8 @@ for {set round 1} {1} {incr round} {
     set release {}
     if {[file exists $work/release.txt]} {
       set channel [open $work/release.txt r]
-      set release [string trim [read $channel]]
+      # One name a line: a bus bit keeps its escaped brackets
+      set release [split [string trim [read $channel]] \n]
       close $channel
     }
     if {$round >= 3 || ![llength $release]} {

@@ -445,8 +445,10 @@ proc eco_route_scratch {lefs def net_file wire_file work margin} {
     set channel [open $work/drc.rpt r]
     while {[gets $channel line] >= 0} {
       if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+        # Read as a list, the report's escaped brackets lose their
+        # backslashes, which the database's names keep
         foreach source $sources {
-          set name [regsub {^net:} $source {}]
+          set name [string map {\[ \\[ \] \\]} [regsub {^net:} $source {}]]
           set net [$block findNet $name]
           if {$net ne "NULL" && ![dict exists $routed $name] && [$net getSigType] ni {POWER GROUND}} {
             lappend release $name
