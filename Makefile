@@ -189,7 +189,7 @@ views: views-base views-eco
 views-base: final
 	RESULTS_DIR=$(RESULTS) VIEW_DIR=$(VIEWS_BASE) flow/views.sh
 
-views-eco: $(ECO_LAYOUT)/6_final.odb
+views-eco: eco2
 	RESULTS_DIR=$(ECO_LAYOUT) VIEW_DIR=$(VIEWS_ECO) flow/views.sh
 
 # Pictures for the run records: congestion at global routing, the cells of
@@ -200,11 +200,22 @@ pictures: final
 	python3 scripts/placement_image.py $(RESULTS)/6_final.odb runs/layout.png
 	python3 scripts/layout_image.py $(RESULTS)/6_final.gds runs/routed.png --width 1200 --layers 40,50,60,70
 
-# Full sign-off of the routed block and the project's own checks
-.PHONY: signoff
-signoff: final views-base
+# Full sign-off of both revisions: the base with the project's own checks,
+# then each ECO step with its own check of macros and supply shapes
+.PHONY: signoff signoff-base signoff-eco1 signoff-eco2
+signoff: signoff-base signoff-eco1 signoff-eco2
+
+signoff-base: final views-base
 	@mkdir -p build
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -v > build/signoff.log 2>&1; status=$$?; \
 	  tail -40 build/signoff.log; \
 	  $(MAKE) --no-print-directory checks || status=1; \
 	  exit $$status
+
+signoff-eco1: eco1-frozen-bad
+	signoff run signoff/lltx_eco1.toml -j $(NUM_CORES) -v > build/signoff-eco1.log 2>&1; status=$$?; \
+	  tail -40 build/signoff-eco1.log; exit $$status
+
+signoff-eco2: eco2-frozen-bad views-eco
+	signoff run signoff/lltx_eco2.toml -j $(NUM_CORES) -v > build/signoff-eco2.log 2>&1; status=$$?; \
+	  tail -40 build/signoff-eco2.log; exit $$status

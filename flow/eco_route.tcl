@@ -54,26 +54,43 @@ set margin [expr {[info exists ::env(ECO_ROUTE_MARGIN)] ? $::env(ECO_ROUTE_MARGI
 set lib $::env(LLTX_ROOT)/flow/eco_route_lib.tcl
 set route_list $work/nets.txt
 
+# Nets join the routing: they are listed (so that the final checks cover
+# them and the digest of held wires leaves them out), and they lose their
+# wires for the next round, as do the listed nets routed again
 proc release_nets {block names} {
-  upvar listed listed before before
+  upvar listed listed before before todo todo
   foreach name $names {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO route: net $name not found"
+    }
     dict set listed $name $net
+    dict set todo $name $net
     dict unset before $name
   }
-  dict for {name net} $listed {
+  dict for {name net} $todo {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
 }
 
+# Each round routes the nets of todo in a scratch session, every other wire
+# held, and splices their wires into the block. A round whose router ends
+# with violations releases the held nets in them, and all of todo is routed
+# again. After a splice the router's own checker runs around every listed
+# net in the whole block: the scratch session's router does not count
+# corner spacing against held wires, so a marker that touches a listed net
+# sends that net and the held nets in the marker (clock nets excepted) to
+# the next round, with every other wire held, the listed ones included.
+set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 6}]
+set todo $listed
 for {set round 1} {1} {incr round} {
   write_def $def
   set router_start [clock seconds]
   file delete $wire_file $work/release.txt
   set channel [open $route_list w]
-  puts $channel [join [dict keys $listed] \n]
+  puts $channel [join [dict keys $todo] \n]
   close $channel
   set failed [catch {exec openroad -no_splash -threads $threads >@ stdout 2>@ stderr << [subst -nocommands {
     source $lib
@@ -83,7 +100,7 @@ for {set round 1} {1} {incr round} {
     }
     exit
   }]} message]
-  puts "ECO route: round $round: scratch session took [expr {[clock seconds] - $router_start}] s"
+  puts "ECO route: round $round: [dict size $todo] nets, scratch session took [expr {[clock seconds] - $router_start}] s"
   if {$failed} {
     set release {}
     if {[file exists $work/release.txt]} {
@@ -92,7 +109,7 @@ for {set round 1} {1} {incr round} {
       set release [split [string trim [read $channel]] \n]
       close $channel
     }
-    if {$round >= 3 || ![llength $release]} {
+    if {$round >= $rounds || ![llength $release]} {
       error "ECO route: the scratch session failed: $message"
     }
     puts "ECO route: round $round left router violations, [llength $release] held nets released: $release"
@@ -110,37 +127,48 @@ for {set round 1} {1} {incr round} {
   close $channel
   set spliced 0
   dict for {name records} $wires {
-    if {![dict exists $listed $name]} {
-      error "ECO route: the router returned a wire for $name, which is not listed"
+    if {![dict exists $todo $name]} {
+      error "ECO route: the router returned a wire for $name, which is not routed in this round"
     }
-    eco_route_encode $block [dict get $listed $name] $records
+    eco_route_encode $block [dict get $todo $name] $records
     incr spliced
   }
   puts "ECO route: $spliced nets spliced"
 
   # Compare each spliced wire with the router's
   dict for {name records} $wires {
-    if {[eco_route_wire_records [[dict get $listed $name] getWire]] ne $records} {
+    if {[eco_route_wire_records [[dict get $todo $name] getWire]] ne $records} {
       error "ECO route: the spliced wire of $name differs from the router's"
     }
   }
 
-  break
-}
-
-# The rules around the routed nets, every net ordinary, by the router's own
-# checker. The router of the scratch session does not count corner spacing
-# against held wires: on ECO 1's first database with the new patch this
-# check found the two corner-spacing markers that sign-off's routing check
-# and deck then found. A marker that touches a routed net fails the stage.
-# Markers between held nets alone are not judged here: the same checker
-# flags some in run 14's database (a corner spacing between _02236_ and
-# _02342_ at 83.79, 71.75 um, for one), which sign-off passes.
-if {![info exists ::env(ECO_ROUTE_NO_CHECK)]} {
-  set markers [eco_route_check_drc $block $listed $work]
-  if {[llength $markers]} {
-    error "ECO route: [llength $markers] rule markers touch the routed nets, see $work/check_drc.rpt"
+  # The rules around the listed nets, every net ordinary, by the router's
+  # own checker. On ECO 1's first database with the new patch this check
+  # found the two corner-spacing markers that sign-off's routing check and
+  # deck then found. Markers between held nets alone are not judged here:
+  # the same checker flags some in run 14's database (a corner spacing
+  # between _02236_ and _02342_ at 83.79, 71.75 um, for one), which
+  # sign-off passes.
+  if {[info exists ::env(ECO_ROUTE_NO_CHECK)]} {
+    break
   }
+  set markers [eco_route_check_drc $block $listed $work]
+  if {![llength $markers]} {
+    break
+  }
+  if {$round >= $rounds} {
+    error "ECO route: [llength $markers] rule markers touch the routed nets after $round rounds, see $work/check_drc.rpt"
+  }
+  set again {}
+  foreach name $::eco_route_marker_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ([dict exists $listed $name] || [$net getSigType] ne "CLOCK")} {
+      lappend again $name
+    }
+  }
+  set todo {}
+  puts "ECO route: round $round: [llength $markers] markers touch the routed nets; [llength $again] nets route again: $again"
+  release_nets $block $again
 }
 
 # Fill the rows and connect the supplies

@@ -506,6 +506,7 @@ proc eco_route_check_drc {block routed work} {
   file delete $report
   set total 0
   set found {}
+  set nets {}
   # One window around each routed net's pins, so that far apart nets do
   # not make one large window
   dict for {name net} $routed {
@@ -558,9 +559,14 @@ proc eco_route_check_drc {block routed work} {
       }
       if {$touches} {
         dict set found [list $layer $x1 $y1 $x2 $y2] "$type: $sources"
+        foreach {m other} [regexp -all -inline {net:(\S+)} $sources] {
+          dict set nets $other 1
+        }
       }
     }
   }
+  # The nets named in those markers, for the caller
+  set ::eco_route_marker_nets [dict keys $nets]
   puts "ECO route: rule check of the routed nets' windows: $total markers, [dict size $found] distinct ones touch a routed net"
   dict for {key text} $found {
     puts "ECO route:   $text at $key"

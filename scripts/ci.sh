@@ -26,7 +26,7 @@ step function signoff run signoff/lltx.toml --only lock,design,bench,coverage,mu
 step eco-sources make eco-sources
 step eco1-function signoff run signoff/lltx_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco1
 step eco2-function signoff run signoff/lltx_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco2
-step eco-netlists make eco-netlist-check-bad eco1-prove-bad eco2-prove-bad
+step eco-netlists make eco-netlist-check-bad eco1-prove-bad eco2-prove-bad eco2-netlist-prove-bad
 step flow make ci-flow
 step early make early
 

@@ -69,3 +69,20 @@ reason = "write data bits 31:16 reach only reserved register bits, which ignore 
 what = "constant_output"
 names = ["cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[31]"]
 reason = "read data bits 31:24 are set only by the ID register, whose value has these bits at 0"
+
+# Committed hand-off views of the ECO revision, held equal to a fresh `make views-eco`
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built = "build/views/eco/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/views/eco/*.lib"
+
+[[rebuilt]]
+committed = "views/eco/*.sdc"
+built = "build/views/eco/*.sdc"
+
+[[rebuilt]]
+committed = "views/eco/*.v"
+built = "build/views/eco/*.v"

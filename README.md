@@ -116,7 +116,7 @@ The flow needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yos
 | `make eco1-prove-bad`, `make eco2-prove-bad` | the patch proof failing on the start netlist against the step's netlist |
 | `make eco1-frozen`, `make eco2-frozen` | the macros and power grid of a step against its start database (`-bad` shows the check failing on a damaged copy) |
 | `make checks` | the project's own checks (scan shift, four-state reset, SLVT share, targets) |
-| `make signoff` | every stage from a clean checkout, the full sign-off run and the project's own checks |
+| `make signoff` | every stage of both revisions from a clean checkout, the full sign-off runs of the base, ECO 1 and ECO 2, the project's own checks and the ECO steps' frozen checks |
 | `make views-base`, `make views-eco` | hand-off views of a revision: GDS, LEF, netlist, SPEF, constraints, and Liberty at each corner |
 | `make pictures` | the congestion picture at global routing and the layout picture |
 
