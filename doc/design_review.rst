@@ -158,8 +158,11 @@ A cover whose run still misses is marked open.
        configuration of its own.
      - ``+test=split`` (ECO 1) and ``+test=skp,sparse,split`` (ECO 2):
        12-byte slots at every pointer phase, with the split bytes checked
-       zero in every flit of every run. Pass. Open: the ``[frozen]``
-       figures of each step, which come with its layout.
+       zero in every flit of every run. Pass. ``[frozen]`` figures:
+       ECO 1 on the base, 2 cells added, 1 removed, 16 resized, 6 nets
+       rerouted (signed off); ECO 2 on ECO 1's signed-off database, 44
+       added, 17 removed, 99 nets rerouted, ports, pins, pin order,
+       outline and clock tree unchanged (run ECO 2d, not signed off).
    * - E2
      - N = 4 with 5 entries free. ``slot_ready`` is high, but the base
        numbers an empty flit only above N + 1 free, so a group accepted
@@ -201,8 +204,12 @@ A cover whose run still misses is marked open.
      - low
      - ECO 2's sign-off times the loop at 941 ps, and spare gates stand
        beside the packer and the ready logic.
-     - Open: ECO 2's layout, its sign-off timing and the worst path
-       through the loop in its run record.
+     - ECO 2's sign-off run (run ECO 2d) times the loop at 941 ps: its
+       worst path, from ``slot_ready`` through the patch's ``keep_b``
+       gate to ``u_packer.carry[3]``, is the block's worst setup path at
+       SS, +32.8 ps, and is given in its run record. Open: that layout
+       fails sign-off's routing and deck on 20 corner spacings, so ECO 2
+       is not signed off.
 
 The review also found that a flattened CRC-48 over a 64-byte beat is about
 12,000 two-input XORs and a flattened beat-3 FEC about 10,000.

@@ -215,11 +215,13 @@ Hand-off views
 ``make views`` builds the views of the base revision (``views-base``) and
 of the ECO revision, which carries both ECOs (``views-eco``), from their
 routed databases.
-The base's LEF, Liberty and SDC views are also committed under
-``views/base``, and sign-off holds each equal to a fresh build.
-The ECO revision is not signed off, and its views are neither built nor
-committed yet.
-The GDS, SPEF and netlist are built by ``make`` and not committed.
+The LEF, Liberty, SDC and netlist views of each revision are also
+committed, under ``views/base`` and ``views/eco``, and each revision's
+sign-off holds them equal to a fresh build.
+The ECO revision is not signed off: its committed views come from a
+layout whose routing breaks the corner-to-corner spacing rule at 20
+places, and they will be replaced with those of its signed-off layout.
+The GDS and SPEF are built by ``make`` and not committed.
 
 .. list-table::
    :header-rows: 1

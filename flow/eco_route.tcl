@@ -159,6 +159,13 @@ for {set round 1} {1} {incr round} {
   if {$round >= $rounds} {
     error "ECO route: [llength $markers] rule markers touch the routed nets after $round rounds, see $work/check_drc.rpt"
   }
+  # The scratch router does not see some of these markers at all: on ECO
+  # 2's database a third round routed the same wires and left the same 23
+  # markers. A round that leaves the markers of the round before stops.
+  if {[info exists last_markers] && [lsort $markers] eq [lsort $last_markers]} {
+    error "ECO route: round $round left the same [llength $markers] rule markers as round [expr {$round - 1}], see $work/check_drc.rpt"
+  }
+  set last_markers $markers
   set again {}
   foreach name $::eco_route_marker_nets {
     set net [$block findNet $name]

@@ -233,6 +233,18 @@ A record follows for each run that decided something.
      - 81 added or moved, 34 removed
      - `r13-eco-by-difference`_
 
+   * - ECO 2d
+     - rectification at three early pins of the pointer loop; GDS with
+       the route stage's check off, full sign-off, SIGNOFF FAIL (28
+       checks pass; routing and drc fail)
+     - +32.8 (sign-off, SS)
+     - 0.0
+     - +3.1 (sign-off, FF)
+     - -
+     - 20 (sign-off routing: corner spacing), 12 (deck)
+     - 44 added, 17 removed
+     - `r14-eco2-rectification`_
+
 .. _r01-first-placement: r01-first-placement.rst
 .. _r02-scan-enable: r02-scan-enable.rst
 .. _r03-first-clock-tree: r03-first-clock-tree.rst
@@ -246,3 +258,4 @@ A record follows for each run that decided something.
 .. _r11-signoff-pass: r11-signoff-pass.rst
 .. _r12-eco-steps: r12-eco-steps.rst
 .. _r13-eco-by-difference: r13-eco-by-difference.rst
+.. _r14-eco2-rectification: r14-eco2-rectification.rst

@@ -35,3 +35,21 @@ lltx_eco1,setup_slack_ns,0.038905
 lltx_eco1,synth_cells,30959
 lltx_eco1,timed_endpoints,24646
 lltx_eco1,wire_length_um,859093
+lltx_eco2,bench_cycles,4398
+lltx_eco2,bench_flit_cycles,4
+lltx_eco2,bench_latency_cycles,8
+lltx_eco2,bench_workload_end_ns,3917.4
+lltx_eco2,bench_workload_start_ns,153.4
+lltx_eco2,cell_area_um2,5636.06
+lltx_eco2,core_area_um2,43584.7
+lltx_eco2,die_area_um2,44510.3
+lltx_eco2,excepted_endpoints,160
+lltx_eco2,exceptions,18
+lltx_eco2,hold_slack_ns,0.003097
+lltx_eco2,max_delays_ns,10.941
+lltx_eco2,period_ns,0.941
+lltx_eco2,power_mw,43.3671
+lltx_eco2,setup_slack_ns,0.03275
+lltx_eco2,synth_cells,30992
+lltx_eco2,timed_endpoints,24654
+lltx_eco2,wire_length_um,859831

@@ -13,6 +13,12 @@ gds = "build/eco2/layout/6_final.gds"
 [frozen]
 start = "build/eco1/layout/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+# The four N registers take the MODE group's spare flops 7, 0, 1 and 2 in
+# their places, on the same clock leaf and scan chain, under the registers'
+# names: the tree's cells and places are unchanged, and these sinks change
+# names only
+except = ["spare_mode_flop_0", "spare_mode_flop_1", "spare_mode_flop_2", "spare_mode_flop_7", "u_cfg_regs.headroom[0]$_SDFFE_PN0P_", "u_cfg_regs.headroom[1]$_SDFFE_PN0P_", "u_cfg_regs.headroom[2]$_SDFFE_PN0P_", "u_cfg_regs.headroom[3]$_SDFFE_PN0P_"]
+reason = "the N registers of MODE[7:4] are the MODE group's spare flops 7, 0, 1 and 2, renamed in place: same cell, place, clock net and scan chain"
 
 [[mode]]
 name = "func"

@@ -50,17 +50,17 @@ Closed: the specification and review table, the Murphi models of the replay prot
 Known weaknesses: `scripts/worst_paths.tcl` loads both corners in one session, and its hold list at FF (-6.1 ps on a `slot_data` input) disagrees with sign-off, which times one corner a session and passes; only its setup list is used.
 The ECO stage's repair on the routed database (`LLTX_ECO_REPAIR=1`) is not needed by run 14 and has not been shown to converge.
 
-The base's release run (`signoff run signoff/lltx.toml --release`, with the committed LEF, Liberty and SDC views held equal to a fresh build) also ends with SIGNOFF PASS.
+The base's release run (`signoff run signoff/lltx.toml --release`, with the committed LEF, Liberty, SDC and netlist views held equal to a fresh build) also ends with SIGNOFF PASS, 30 checks passed, on the base rebuilt from an empty build folder at commit b3d9556 (every sign-off figure equal to run 14's).
 
-The ECO revision is **not signed off**, and release 1.0 is not made: ECO 1 is signed off, ECO 2 is not (runs/r12-eco-steps.rst, runs/r13-eco-by-difference.rst).
+The ECO revision is **not signed off**, and release 1.0 is not made: ECO 1 is signed off, ECO 2 is not (runs/r12-eco-steps.rst, runs/r13-eco-by-difference.rst, runs/r14-eco2-rectification.rst).
 The patches, benches, models and sign-off configurations (signoff/lltx_eco1.toml and signoff/lltx_eco2.toml) are in place, and the function checks pass on the patched RTL.
-Each step's netlist (`files.synth`) is the start netlist with the changed logic taken from the resynthesized RTL (`make eco2-netlist`).
+Each step's netlist (`files.synth`) is the start netlist with the changed logic taken from the resynthesized RTL (`make eco2-netlist`); ECO 2's first enters ECO 1's netlist at three early pins of the pointer loop (`eco/eco2/rectify.sv`, `flow/eco_rectify.py`), and is proved equal to the resynthesis on the 632 registers whose logic it changes.
 The layout patch applies the difference between the start netlist and the step's netlist by name to the routed database (`flow/eco_apply.py`), and the patch stage proves the patched database's netlist equal to the step's netlist with Yosys and ABC (`flow/eco_prove.py`) before routing.
-The earlier layout patch, which matched the database by random signatures, left 19 registers wrong; the proof found them.
-The changed nets are routed with every other wire held, and the route stage then checks the rules around them in the whole block, where every wire is ordinary, and fails on a marker at them: the scratch session's router does not count corner spacing against held wires.
+The changed nets are routed with every other wire held, and the route stage then checks the rules around them in the whole block, where every wire is ordinary; it routes the nets of any marker again, and fails when markers stay: the scratch session's router does not count some corner spacings.
 A last stage extracts the routed wires with the flow's rules and swaps the LVT cells of any path that misses setup to their SLVT twins (`flow/eco_vt.tcl`; same size and pins, no wire changes).
 
 **ECO 1 is signed off**: `signoff run signoff/lltx_eco1.toml --record` on the GDS of commit 6ac7685's flow ends with SIGNOFF PASS, 29 checks passed, and the release run (`--release`) on the same GDS with SIGNOFF PASS, 30 checks passed.
+Rebuilt at commit b3d9556, ECO 1's routed database is equal to that one by checksum.
 
 | ECO 1 figure | limit | measured (sign-off, commit 6ac7685) |
 |---|---|---|
@@ -75,9 +75,28 @@ A last stage extracts the routed wires with the flow's rules and swaps the LVT c
 | IR drop, power | at most 3% | VDD 0.76%, VSS 0.75%; 43.36 mW at TT |
 | Throughput, latency, die | 4.0 cycles, 9 cycles, 44,505 to 44,515 um2 | 4, 8, 44,510 um2 |
 
-ECO 2's patch proves equal to its netlist (81 cells added or moved, the four N flops on spare flops), but its pointer loop misses 941 ps: the placement estimate's worst setup slack is -116.2 ps at SS after sizing, on ECO 1's signed-off database (commit 2325c23's flow; -281.7 ps before sizing), on `slot_ready` and the queue selects, from the N flops 175 um east of the pointer logic and the resynthesis's deep logic behind the late pointer net; its routing was stopped unfinished (first round: 10 router violations after 1,069 s), and it is not signed off (ECO 2c in runs/index.rst).
-Next steps: for ECO 2, N flops beside the pointer logic and a timing-driven restructuring of its two cones (a Shannon expansion on the late nets, `flow/eco_shannon.py`, proved equal but gained only 9 ps in a trial); then its routing and sign-off, the ECO revision's views, and the release runs.
-Known weakness: the netlist reader and the Liberty function reader are repeated in the ECO scripts (`flow/eco_patch.py`, `eco_apply.py`, `eco_prove.py`, `eco_shannon.py`), as `duplicates` lists; one shared module should serve them.
+**ECO 2 is not signed off**: `signoff run signoff/lltx_eco2.toml --record` on the GDS of run ECO 2d (commit b3d9556's flow, with the route stage's check turned off by `ECO_ROUTE_NO_CHECK=1`, which the Makefile does not set) ends with SIGNOFF FAIL, 28 checks passed: routing finds 20 corner-spacing markers on M2 and M3 at the patch's nets, and the deck 12 (M2.S.6 and M3.S.6), 17 of them beside the MODE spare cells.
+The route stage's own check had found the same places, and a third routing round left them unchanged, so the flow as committed stops there (`make eco2` fails at its route stage).
+The lltx_eco2 rows of runs/signoff.csv are that run's figures.
+
+| ECO 2 figure | limit | measured (sign-off, run ECO 2d) |
+|---|---|---|
+| Setup, func | slack >= 0 | +32.8 ps (SS), +254.6 ps (TT), +313.0 ps (FF); the pointer loop is the worst path at SS, `slot_ready` to `u_packer.carry[3]` through the patch's `keep_b` gate |
+| Setup, shift | slack >= 0 | +4.62 / +4.71 / +4.76 ns |
+| Hold, both modes | slack >= 0 | +21.2 ps (SS), +12.2 ps (TT), +3.1 ps (FF) |
+| Patch | at most 300 cells added or moved | 44 added (the four N registers on spare flops renamed in place), 17 removed, none moved or resized, 99 nets rerouted |
+| Frozen ports, pins, pin order, outline, clock tree | unchanged | unchanged, with the four spare flops' renaming listed under `except` |
+| Equivalence, RTL match, gate simulation, bench, coverage, mutants | pass | pass |
+| Routing, deck | no marker | **fail**: 20 and 12 corner-spacing markers |
+| LVS, IR drop, power | pass, at most 3% | passes; VDD 0.76%; 43.37 mW at TT |
+| Throughput, latency, die | 4.0 cycles, 9 cycles, 44,505 to 44,515 um2 | 4, 8, 44,510 um2 |
+
+Next steps for ECO 2: route the marker nets with a router that sees the corner spacings (the stock incremental router on the whole block, limited to those nets) or move the new cells beside the MODE spare cells to rows with free tracks; then its sign-off and the release runs.
+Known weaknesses: the netlist reader and the Liberty function reader are repeated in the ECO scripts (`flow/eco_patch.py`, `eco_apply.py`, `eco_prove.py`, `eco_shannon.py`, `eco_rectify.py`); one shared module should serve them.
+ECO 2's netlist proof covers the points whose logic it changes; the other 7,056 points rest on random patterns and on sign-off's equivalence of the layout (a whole proof was not decided in 1,800 s).
+The committed views under `views/eco` are those of run ECO 2d, which is not signed off.
+
+CI (`.ci/run` on a clean clone with an empty environment and home) passed in 24 minutes at commit b3d9556.
 
 runs/index.rst lists every run and what it decided.
 
@@ -90,7 +109,7 @@ runs/index.rst lists every run and what it decided.
 | doc/integration.rst | notes for the chip integrator |
 | doc/design_review.rst | review findings and the tests that cover them |
 | runs/ | run table and records |
-| views/base/ | the base's LEF, Liberty (SS, TT, FF) and SDC views, as `make views-base` writes them |
+| views/base/, views/eco/ | each revision's LEF, Liberty (SS, TT, FF), SDC and netlist views, as `make views-base` and `make views-eco` write them (the ECO revision's from run ECO 2d, not signed off) |
 
 ## Tools
 
