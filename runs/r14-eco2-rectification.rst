@@ -119,9 +119,11 @@ Routing
 The route stage (``flow/eco_route.tcl``) routes the listed nets in a
 scratch session with every other wire held, splices the wires into the
 block, and then runs the router's checker around every listed net in the
-whole block. From an empty build folder on the rebuilt machine (commit
+whole block. From an empty build folder (commit
 b3d9556's flow; base, ECO 1 and ECO 2 rebuilt, ECO 1's routed database
-equal to the signed-off one by checksum), 12 threads:
+equal to the signed-off one by checksum), 12 threads. Times are those of
+the first run; the second (below) routed the same rounds 1 and 2 in 992 s
+and 470 s, and reported the same violations and released nets.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +141,7 @@ equal to the signed-off one by checksum), 12 threads:
        ``u_replay.u_sram_south[2].rdata[59]``)
    * - 2
      - 90
-     - 470 s
+     - 479 s
      - 0 router violations, 90 nets spliced; the whole-block check finds
        834 markers in the listed nets' windows, 23 of them on a listed
        net: 20 corner spacings on M2 and M3 (17 at x = 203 to 226 um,
