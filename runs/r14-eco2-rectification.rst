@@ -167,6 +167,11 @@ A scratch session replayed by hand on round 3's input routed the 40 nets
 with 0 router violations.
 So the scratch router does not count these corner spacings even between
 two nets that it routes; the cause inside the router was not found.
+The logs of the second route run's two scratch sessions and of the replay
+list no corner spacing among the router's violations in any iteration,
+while the base's detailed routing listed one on M4 in its second
+iteration: the next step is to find whether the scratch session, which
+reads the block from DEF and the platform's LEFs, loses the rule.
 The route stage now stops when a round leaves the markers of the round
 before.
 
