@@ -87,6 +87,13 @@ ECO_APPLY := openroad -python -exit -threads 4
 ECO_REPAIR_MARGINS := $(shell sed -n 's/^export \(SLEW_MARGIN\|CAP_MARGIN\|SETUP_SLACK_MARGIN\) = \([0-9]*\)$$/\1=\2/p' flow/repair.mk)
 ECO_ROUTE_THREADS := 12
 ECO_ROUTE_END_ITER ?= 16
+# How the scratch routing session holds the other nets (flow/eco_route_lib.tcl).
+# ECO 1 was routed and signed off with every held net as special wiring.
+# ECO 2's patch beside the MODE spare cells left 20 corner spacings that
+# way, which the router does not count against special wiring, so ECO 2
+# keeps the held nets within 1 um of its guides as ordinary FIXED wiring.
+ECO_ROUTE_HOLD_eco1 := special
+ECO_ROUTE_HOLD_eco2 := fixed
 # Setup margin (ps) of the flavor swap on the flow's extraction, which read
 # ECO 1's routed setup at SS as sign-off did (-11.3 ps, TNS -19.1 ps)
 ECO_VT_MARGIN := 0
@@ -137,7 +144,7 @@ $(1)-prove-bad: $(1)-netlist
 
 $(1)-route: $(1)-patch
 	@$(STAGE) $(1)-route build/$(1)/layout/routed.odb \
-	  'mkdir -p build/$(1)/flow/results/asap7/lltx/base && cp build/flow/outline.mk build/$(1)/flow/ && cp $(RESULTS)/5_route.sdc build/$(1)/flow/results/asap7/lltx/base/5_route.sdc && ECO_ROUTE_INPUT=build/$(1)/layout/patched.odb ECO_ROUTE_NETS=build/$(1)/layout/nets.txt ECO_ROUTE_OUTPUT=build/$(1)/layout/routed.odb ECO_ROUTE_WORK=build/$(1)/layout/route ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) $(OPENROAD) -threads $(ECO_ROUTE_THREADS) flow/eco_route.tcl > build/$(1)/layout/route.log 2>&1 && grep "^ECO route" build/$(1)/layout/route.log' \
+	  'mkdir -p build/$(1)/flow/results/asap7/lltx/base && cp build/flow/outline.mk build/$(1)/flow/ && cp $(RESULTS)/5_route.sdc build/$(1)/flow/results/asap7/lltx/base/5_route.sdc && ECO_ROUTE_INPUT=build/$(1)/layout/patched.odb ECO_ROUTE_NETS=build/$(1)/layout/nets.txt ECO_ROUTE_OUTPUT=build/$(1)/layout/routed.odb ECO_ROUTE_WORK=build/$(1)/layout/route ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) ECO_ROUTE_HOLD=$(ECO_ROUTE_HOLD_$(1)) $(OPENROAD) -threads $(ECO_ROUTE_THREADS) flow/eco_route.tcl > build/$(1)/layout/route.log 2>&1 && grep "^ECO route" build/$(1)/layout/route.log' \
 	  build/$(1)/layout/patched.odb build/$(1)/layout/nets.txt flow/eco_route.tcl flow/eco_route_lib.tcl
 
 # Swap start cells on the paths that the patch slowed to SLVT, timed on

@@ -51,6 +51,13 @@ foreach lef $lefs {
 set def $work/input.def
 set wire_file $work/wires.tcl
 set margin [expr {[info exists ::env(ECO_ROUTE_MARGIN)] ? $::env(ECO_ROUTE_MARGIN) : 5}]
+# How the scratch session holds the other nets (flow/eco_route_lib.tcl):
+# "special" or "fixed", and for "fixed" the reach (um) of the ordinary ones
+if {![info exists ::env(ECO_ROUTE_HOLD)]} {
+  error "ECO route: ECO_ROUTE_HOLD is not set"
+}
+set hold $::env(ECO_ROUTE_HOLD)
+set near [expr {[info exists ::env(ECO_ROUTE_NEAR)] ? $::env(ECO_ROUTE_NEAR) : 1}]
 set lib $::env(LLTX_ROOT)/flow/eco_route_lib.tcl
 set route_list $work/nets.txt
 
@@ -79,10 +86,11 @@ proc release_nets {block names} {
 # held, and splices their wires into the block. A round whose router ends
 # with violations releases the held nets in them, and all of todo is routed
 # again. After a splice the router's own checker runs around every listed
-# net in the whole block: the scratch session's router does not count
-# corner spacing against held wires, so a marker that touches a listed net
-# sends that net and the held nets in the marker (clock nets excepted) to
-# the next round, with every other wire held, the listed ones included.
+# net in the whole block: the scratch session's router counts no corner
+# spacing against held nets that it sees as special wiring, so a marker
+# that touches a listed net sends that net and the held nets in the marker
+# (clock nets excepted) to the next round, with every other wire held, the
+# listed ones included.
 set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 6}]
 set todo $listed
 for {set round 1} {1} {incr round} {
@@ -94,7 +102,7 @@ for {set round 1} {1} {incr round} {
   close $channel
   set failed [catch {exec openroad -no_splash -threads $threads >@ stdout 2>@ stderr << [subst -nocommands {
     source $lib
-    if {[catch {eco_route_scratch {$lefs} $def $route_list $wire_file $work $margin} message]} {
+    if {[catch {eco_route_scratch {$lefs} $def $route_list $wire_file $work $margin $hold $near} message]} {
       puts stderr "Error: \$message"
       exit 1
     }
@@ -159,9 +167,10 @@ for {set round 1} {1} {incr round} {
   if {$round >= $rounds} {
     error "ECO route: [llength $markers] rule markers touch the routed nets after $round rounds, see $work/check_drc.rpt"
   }
-  # The scratch router does not see some of these markers at all: on ECO
-  # 2's database a third round routed the same wires and left the same 23
-  # markers. A round that leaves the markers of the round before stops.
+  # With every held net as special wiring the scratch router did not see
+  # some of these markers at all: on ECO 2's database a third round routed
+  # the same wires and left the same 23 markers. A round that leaves the
+  # markers of the round before stops.
   if {[info exists last_markers] && [lsort $markers] eq [lsort $last_markers]} {
     error "ECO route: round $round left the same [llength $markers] rule markers as round [expr {$round - 1}], see $work/check_drc.rpt"
   }

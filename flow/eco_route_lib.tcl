@@ -384,11 +384,41 @@ proc eco_route_check_reach {block routed reach} {
   }
 }
 
+# Give a wire's records every path as FIXED, the wire type that the router
+# reads as a net it must not rip up
+proc eco_route_fixed_records {records} {
+  set out {}
+  foreach record $records {
+    switch [lindex $record 0] {
+      path - junction {
+        lset record 3 FIXED
+      }
+      short - vwire {
+        lset record 4 FIXED
+      }
+    }
+    lappend out $record
+  }
+  return $out
+}
+
 # Route the listed nets in a scratch session read from DEF, with every other
-# net held as special wiring, and write the routed wires' records. The
-# router crashes at its end (in updateDbAccessPoints) on a session read
-# from the routed database, so the block comes in as DEF.
-proc eco_route_scratch {lefs def net_file wire_file work margin} {
+# net held, and write the routed wires' records. The router crashes at its
+# end (in updateDbAccessPoints) on a session read from the routed database,
+# so the block comes in as DEF.
+#
+# hold "special": every held net is special wiring. hold "fixed": held
+# nets with a shape within near um of the routed nets' guides stay ordinary
+# nets with FIXED wires and no guides, which the router neither rips up nor
+# routes, and the rest are special wiring. The router's checker counts no
+# corner spacing against special wiring: on ECO 2's second-round database
+# it found 16 corner-spacing markers beside the MODE spare cells with the
+# held nets as ordinary wires, FIXED or not, and none with the same wires
+# as special wiring.
+proc eco_route_scratch {lefs def net_file wire_file work margin hold near} {
+  if {$hold ni {special fixed}} {
+    error "hold must be special or fixed, not \"$hold\""
+  }
   foreach lef $lefs {
     read_lef $lef
   }
@@ -412,11 +442,16 @@ proc eco_route_scratch {lefs def net_file wire_file work margin} {
   remove_fillers
 
 
-  # Hold every other net
+  # Hold every other net, as special wiring for the global router, and keep
+  # the held wires' records for the nets that go back to ordinary wiring
   set start [clock seconds]
   set held 0
+  set saved {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $routed [$net getName]]} {
+      if {$hold eq "fixed" && [$net getWire] ne "NULL"} {
+        dict set saved [$net getName] [eco_route_wire_records [$net getWire]]
+      }
       eco_route_hold_net $net
       incr held
     }
@@ -432,6 +467,36 @@ proc eco_route_scratch {lefs def net_file wire_file work margin} {
   global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $work/congestion.rpt -verbose
   puts "ECO route: global route took [expr {[clock seconds] - $start}] s"
+
+  # Give the held nets near the routed nets' guides their wires back, as
+  # ordinary FIXED wiring without guides
+  if {$hold eq "fixed"} {
+    set near_bins [eco_route_bins $block $routed $near]
+    set restored 0
+    dict for {name records} $saved {
+      set net [$block findNet $name]
+      set inside 0
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[eco_route_in_bins $near_bins $sbox]} {
+            set inside 1
+            break
+          }
+        }
+      }
+      if {!$inside} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+      }
+      $net clearSpecial
+      $net clearGuides
+      eco_route_encode $block $net [eco_route_fixed_records $records]
+      incr restored
+    }
+    puts "ECO route: $restored held nets within $near um of the routed nets' guides back as ordinary FIXED wiring"
+  }
   eco_route_prune $block $routed $margin
   set start [clock seconds]
   set iterations [expr {[info exists ::env(ECO_ROUTE_END_ITER)] ? $::env(ECO_ROUTE_END_ITER) : 64}]
@@ -498,7 +563,14 @@ proc eco_route_compare {before after} {
 
 # Report the rule markers around the routed nets in the whole block, where
 # every wire is an ordinary net, by the router's own checker. Returns the
-# markers that touch a routed net, each as its layer and box in microns.
+# markers between a routed net and another net, each as its layer and box
+# in microns. Markers whose only source is one routed net (spacing and
+# end-of-line rules between shapes of that net) are listed and not
+# returned: the scratch router reported none of them, routing such a net
+# again gave the same wire (ECO 2, round 3), and sign-off's routing check
+# and deck passed the same kind of marker on one net at x = 219.42 um on
+# ECO 1's signed-off database (_14690_) and on ECO 2's run ECO 2d
+# (_14651_).
 proc eco_route_check_drc {block routed work} {
   set units [$block getDbUnitsPerMicron]
   set margin [expr {3 * $units}]
@@ -506,6 +578,7 @@ proc eco_route_check_drc {block routed work} {
   file delete $report
   set total 0
   set found {}
+  set own {}
   set nets {}
   # One window around each routed net's pins, so that far apart nets do
   # not make one large window
@@ -557,7 +630,9 @@ proc eco_route_check_drc {block routed work} {
           set touches 1
         }
       }
-      if {$touches} {
+      if {$touches && [llength [lsort -unique [regexp -all -inline {\S+} $sources]]] == 1} {
+        dict set own [list $layer $x1 $y1 $x2 $y2] "$type: $sources"
+      } elseif {$touches} {
         dict set found [list $layer $x1 $y1 $x2 $y2] "$type: $sources"
         foreach {m other} [regexp -all -inline {net:(\S+)} $sources] {
           dict set nets $other 1
@@ -567,9 +642,12 @@ proc eco_route_check_drc {block routed work} {
   }
   # The nets named in those markers, for the caller
   set ::eco_route_marker_nets [dict keys $nets]
-  puts "ECO route: rule check of the routed nets' windows: $total markers, [dict size $found] distinct ones touch a routed net"
+  puts "ECO route: rule check of the routed nets' windows: $total markers, [dict size $found] distinct ones between a routed net and another, [dict size $own] on one routed net alone"
   dict for {key text} $found {
     puts "ECO route:   $text at $key"
+  }
+  dict for {key text} $own {
+    puts "ECO route:   one net, not judged here: $text at $key"
   }
   return [dict keys $found]
 }

@@ -165,13 +165,15 @@ corner spacings), the same in the block as read from the database and as
 read back from DEF, whose wire shapes in the area are equal.
 A scratch session replayed by hand on round 3's input routed the 40 nets
 with 0 router violations.
-So the scratch router does not count these corner spacings even between
-two nets that it routes; the cause inside the router was not found.
 The logs of the second route run's two scratch sessions and of the replay
 list no corner spacing among the router's violations in any iteration,
 while the base's detailed routing listed one on M4 in its second
-iteration: the next step is to find whether the scratch session, which
-reads the block from DEF and the platform's LEFs, loses the rule.
+iteration.
+The cause was found after this run: the scratch session holds the other
+nets as special wiring, and the router's checker counts no corner spacing
+against special wiring (record "ECO 2 routed against ordinary held
+wiring"). Why round 3, which routed both nets of each marker, left the
+same places was not found.
 The route stage now stops when a round leaves the markers of the round
 before.
 
@@ -246,10 +248,9 @@ to the same register at +48.7 ps.
 Power 43.37 mW at TT on the workload (ECO 1: 43.36); IR drop VDD 0.76%;
 4 cycles a flit, latency 8 cycles; die 44,510 um2.
 
-What is open
-============
+What followed
+=============
 
-ECO 2 is not signed off: its 20 corner spacings need a router that sees
-them. Not tried yet: routing the marker nets in the whole block with the
-stock incremental router limited to them, or moving the new cells of the
-MODE spare area (17 of the 20 markers) to rows with free tracks.
+Run ECO 2d is not signed off. The next record, "ECO 2 routed against
+ordinary held wiring", finds why the scratch router left the 20 corner
+spacings and routes the same patch again.
