@@ -45,11 +45,11 @@ lltx_eco2,core_area_um2,43584.7
 lltx_eco2,die_area_um2,44510.3
 lltx_eco2,excepted_endpoints,160
 lltx_eco2,exceptions,18
-lltx_eco2,hold_slack_ns,0.003097
+lltx_eco2,hold_slack_ns,0.003338
 lltx_eco2,max_delays_ns,10.941
 lltx_eco2,period_ns,0.941
-lltx_eco2,power_mw,43.3671
-lltx_eco2,setup_slack_ns,0.03275
+lltx_eco2,power_mw,43.3665
+lltx_eco2,setup_slack_ns,0.012863
 lltx_eco2,synth_cells,30992
 lltx_eco2,timed_endpoints,24654
-lltx_eco2,wire_length_um,859831
+lltx_eco2,wire_length_um,859813
