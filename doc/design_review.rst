@@ -161,8 +161,8 @@ A cover whose run still misses is marked open.
        zero in every flit of every run. Pass. ``[frozen]`` figures:
        ECO 1 on the base, 2 cells added, 1 removed, 16 resized, 6 nets
        rerouted (signed off); ECO 2 on ECO 1's signed-off database, 44
-       added, 17 removed, 99 nets rerouted, ports, pins, pin order,
-       outline and clock tree unchanged (run ECO 2d, not signed off).
+       added, 17 removed, 98 nets rerouted, ports, pins, pin order,
+       outline and clock tree unchanged (run ECO 2e, signed off).
    * - E2
      - N = 4 with 5 entries free. ``slot_ready`` is high, but the base
        numbers an empty flit only above N + 1 free, so a group accepted
@@ -204,12 +204,10 @@ A cover whose run still misses is marked open.
      - low
      - ECO 2's sign-off times the loop at 941 ps, and spare gates stand
        beside the packer and the ready logic.
-     - ECO 2's sign-off run (run ECO 2d) times the loop at 941 ps: its
-       worst path, from ``slot_ready`` through the patch's ``keep_b``
-       gate to ``u_packer.carry[3]``, is the block's worst setup path at
-       SS, +32.8 ps, and is given in its run record. Open: that layout
-       fails sign-off's routing and deck on 20 corner spacings, so ECO 2
-       is not signed off.
+     - ECO 2's sign-off run (run ECO 2e, SIGNOFF PASS) times the loop at
+       941 ps: its worst path, from ``slot_ready`` through the patch's
+       ``keep_b`` gate to ``u_packer.carry[3]``, is the block's worst
+       setup path at SS, +12.9 ps, and is given in its run record.
 
 The review also found that a flattened CRC-48 over a 64-byte beat is about
 12,000 two-input XORs and a flattened beat-3 FEC about 10,000.

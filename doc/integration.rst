@@ -218,9 +218,8 @@ routed databases.
 The LEF, Liberty, SDC and netlist views of each revision are also
 committed, under ``views/base`` and ``views/eco``, and each revision's
 sign-off holds them equal to a fresh build.
-The ECO revision is not signed off: its committed views come from a
-layout whose routing breaks the corner-to-corner spacing rule at 20
-places, and they will be replaced with those of its signed-off layout.
+Both revisions are signed off, and their committed views come from the
+signed-off layouts.
 The GDS and SPEF are built by ``make`` and not committed.
 
 .. list-table::

@@ -245,6 +245,18 @@ A record follows for each run that decided something.
      - 44 added, 17 removed
      - `r14-eco2-rectification`_
 
+   * - ECO 2e
+     - the patch of ECO 2d routed with the held nets near its guides as
+       ordinary FIXED wiring; GDS and full sign-off, SIGNOFF PASS (30
+       checks)
+     - +12.9 (sign-off, SS)
+     - 0.0
+     - +3.3 (sign-off, FF)
+     - -
+     - 0 (router, sign-off routing and deck)
+     - 44 added, 17 removed
+     - `r15-eco2-ordinary-held-wiring`_
+
 .. _r01-first-placement: r01-first-placement.rst
 .. _r02-scan-enable: r02-scan-enable.rst
 .. _r03-first-clock-tree: r03-first-clock-tree.rst
@@ -259,3 +271,4 @@ A record follows for each run that decided something.
 .. _r12-eco-steps: r12-eco-steps.rst
 .. _r13-eco-by-difference: r13-eco-by-difference.rst
 .. _r14-eco2-rectification: r14-eco2-rectification.rst
+.. _r15-eco2-ordinary-held-wiring: r15-eco2-ordinary-held-wiring.rst

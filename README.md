@@ -52,11 +52,14 @@ The ECO stage's repair on the routed database (`LLTX_ECO_REPAIR=1`) is not neede
 
 The base's release run (`signoff run signoff/lltx.toml --release`, with the committed LEF, Liberty, SDC and netlist views held equal to a fresh build) also ends with SIGNOFF PASS, 30 checks passed, on the base rebuilt from an empty build folder at commit b3d9556 (every sign-off figure equal to run 14's).
 
-The ECO revision is **not signed off**, and release 1.0 is not made: ECO 1 is signed off, ECO 2 is not (runs/r12-eco-steps.rst, runs/r13-eco-by-difference.rst, runs/r14-eco2-rectification.rst).
+The ECO revision is **signed off**: ECO 1 and ECO 2 each end with SIGNOFF PASS, and so do their release runs (run records "ECO 1 and ECO 2 on run 14's database", "ECO layouts by the netlists' difference", "ECO 2 at early points of the pointer loop" and "ECO 2 routed against ordinary held wiring").
+Release 1.0, the base and the ECO revision, is tagged `v1.0`.
 The patches, benches, models and sign-off configurations (signoff/lltx_eco1.toml and signoff/lltx_eco2.toml) are in place, and the function checks pass on the patched RTL.
 Each step's netlist (`files.synth`) is the start netlist with the changed logic taken from the resynthesized RTL (`make eco2-netlist`); ECO 2's first enters ECO 1's netlist at three early pins of the pointer loop (`eco/eco2/rectify.sv`, `flow/eco_rectify.py`), and is proved equal to the resynthesis on the 632 registers whose logic it changes.
 The layout patch applies the difference between the start netlist and the step's netlist by name to the routed database (`flow/eco_apply.py`), and the patch stage proves the patched database's netlist equal to the step's netlist with Yosys and ABC (`flow/eco_prove.py`) before routing.
-The changed nets are routed with every other wire held, and the route stage then checks the rules around them in the whole block, where every wire is ordinary; it routes the nets of any marker again, and fails when markers stay: the scratch session's router does not count some corner spacings.
+The changed nets are routed in a scratch session with every other wire held (`flow/eco_route.tcl`).
+The router's checker counts no corner spacing against special wiring, so ECO 2's session keeps the held nets within 1 um of its guides as ordinary wiring of type FIXED, which the router neither rips up nor routes, and the rest as special wiring; ECO 1, signed off before this was found, holds every net as special wiring (`ECO_ROUTE_HOLD` in `eco/eco.mk`).
+The route stage then checks the rules around the routed nets in the whole block, where every wire is ordinary; it routes the nets of any marker between a routed net and another again, lists the markers on one routed net alone without judging them, and fails when markers stay.
 A last stage extracts the routed wires with the flow's rules and swaps the LVT cells of any path that misses setup to their SLVT twins (`flow/eco_vt.tcl`; same size and pins, no wire changes).
 
 **ECO 1 is signed off**: `signoff run signoff/lltx_eco1.toml --record` on the GDS of commit 6ac7685's flow ends with SIGNOFF PASS, 29 checks passed, and the release run (`--release`) on the same GDS with SIGNOFF PASS, 30 checks passed.
@@ -75,26 +78,27 @@ Rebuilt at commit b3d9556, ECO 1's routed database is equal to that one by check
 | IR drop, power | at most 3% | VDD 0.76%, VSS 0.75%; 43.36 mW at TT |
 | Throughput, latency, die | 4.0 cycles, 9 cycles, 44,505 to 44,515 um2 | 4, 8, 44,510 um2 |
 
-**ECO 2 is not signed off**: `signoff run signoff/lltx_eco2.toml --record` on the GDS of run ECO 2d (commit b3d9556's flow, with the route stage's check turned off by `ECO_ROUTE_NO_CHECK=1`, which the Makefile does not set) ends with SIGNOFF FAIL, 28 checks passed: routing finds 20 corner-spacing markers on M2 and M3 at the patch's nets, and the deck 12 (M2.S.6 and M3.S.6), 17 of them beside the MODE spare cells.
-The route stage's own check had found the same places, and a third routing round left them unchanged, so the flow as committed stops there (`make eco2` fails at its route stage).
+**ECO 2 is signed off** (run ECO 2e): `signoff run signoff/lltx_eco2.toml --record` on the GDS of `make eco2` at commit 8ddf029's flow ends with SIGNOFF PASS, 30 checks passed, and the release run (`--release`) on the same GDS with SIGNOFF PASS, 31 checks passed (record among them).
 The lltx_eco2 rows of runs/signoff.csv are that run's figures.
+Run ECO 2d, the same patch routed with every held net as special wiring, had failed sign-off's routing and deck on 20 corner spacings.
 
-| ECO 2 figure | limit | measured (sign-off, run ECO 2d) |
+| ECO 2 figure | limit | measured (sign-off, run ECO 2e) |
 |---|---|---|
-| Setup, func | slack >= 0 | +32.8 ps (SS), +254.6 ps (TT), +313.0 ps (FF); the pointer loop is the worst path at SS, `slot_ready` to `u_packer.carry[3]` through the patch's `keep_b` gate |
+| Setup, func | slack >= 0 | +12.9 ps (SS), +234.2 ps (TT), +313.1 ps (FF); the pointer loop is the worst path at SS, `slot_ready` to `u_packer.carry[3]` through the patch's `keep_b` gate |
 | Setup, shift | slack >= 0 | +4.62 / +4.71 / +4.76 ns |
-| Hold, both modes | slack >= 0 | +21.2 ps (SS), +12.2 ps (TT), +3.1 ps (FF) |
-| Patch | at most 300 cells added or moved | 44 added (the four N registers on spare flops renamed in place), 17 removed, none moved or resized, 99 nets rerouted |
-| Frozen ports, pins, pin order, outline, clock tree | unchanged | unchanged, with the four spare flops' renaming listed under `except` |
+| Hold, both modes | slack >= 0 | +21.6 ps (SS), +12.5 ps (TT), +3.3 ps (FF) |
+| Patch | at most 300 cells added or moved | 44 added (the four N registers on spare flops renamed in place), 17 removed, none moved or resized, 98 nets rerouted |
+| Frozen ports, pins, pin order, outline, clock tree | unchanged | unchanged, with the four spare flops' renaming listed under `except`; macros and 89,751 supply shapes equal ECO 1's (`make eco2-frozen`) |
 | Equivalence, RTL match, gate simulation, bench, coverage, mutants | pass | pass |
-| Routing, deck | no marker | **fail**: 20 and 12 corner-spacing markers |
-| LVS, IR drop, power | pass, at most 3% | passes; VDD 0.76%; 43.37 mW at TT |
+| Routing, deck, LVS | no marker, open or short | 0, passes |
+| IR drop, power | at most 3% | VDD 0.76%; 43.37 mW at TT |
 | Throughput, latency, die | 4.0 cycles, 9 cycles, 44,505 to 44,515 um2 | 4, 8, 44,510 um2 |
 
-Next steps for ECO 2: route the marker nets with a router that sees the corner spacings (the stock incremental router on the whole block, limited to those nets) or move the new cells beside the MODE spare cells to rows with free tracks; then its sign-off and the release runs.
 Known weaknesses: the netlist reader and the Liberty function reader are repeated in the ECO scripts (`flow/eco_patch.py`, `eco_apply.py`, `eco_prove.py`, `eco_shannon.py`, `eco_rectify.py`); one shared module should serve them.
 ECO 2's netlist proof covers the points whose logic it changes; the other 7,056 points rest on random patterns and on sign-off's equivalence of the layout (a whole proof was not decided in 1,800 s).
-The committed views under `views/eco` are those of run ECO 2d, which is not signed off.
+ECO 2's route stage takes 68 minutes at 12 threads (run ECO 2d's took 25): the router's first two iterations of each round visit the whole die and meet the FIXED held wires wherever those nets run.
+The route stage's check does not judge markers on one routed net alone; ECO 2 leaves 6 (end-of-line and spacing between a net's own shapes, on `eco2_eco2n_20251` and `eco2_eco2_rectify_slot_ready_far`), which sign-off's routing check and deck pass.
+Why a third round of run ECO 2d, which routed both nets of each corner-spacing marker, left the same places was not found.
 
 CI (`.ci/run` on a clean clone with an empty environment and home) passed in 24 minutes at commit b3d9556.
 
@@ -109,7 +113,7 @@ runs/index.rst lists every run and what it decided.
 | doc/integration.rst | notes for the chip integrator |
 | doc/design_review.rst | review findings and the tests that cover them |
 | runs/ | run table and records |
-| views/base/, views/eco/ | each revision's LEF, Liberty (SS, TT, FF), SDC and netlist views, as `make views-base` and `make views-eco` write them (the ECO revision's from run ECO 2d, not signed off) |
+| views/base/, views/eco/ | each revision's LEF, Liberty (SS, TT, FF), SDC and netlist views, as `make views-base` and `make views-eco` write them from the signed-off layouts (run 14 and run ECO 2e) |
 
 ## Tools
 
