@@ -163,7 +163,7 @@ In the area x = 200 to 230 um, y = 50 to 58 um it finds 6 markers on ECO
 ECO 1's sign-off passed, and 20 on the finished ECO 2 block below (16
 corner spacings), the same in the block as read from the database and as
 read back from DEF, whose wire shapes in the area are equal.
-A scratch session replayed by hand on round 3's input routed the 40 nets
+A scratch session replayed outside the flow on round 3's input routed the 40 nets
 with 0 router violations.
 The logs of the second route run's two scratch sessions and of the replay
 list no corner spacing among the router's violations in any iteration,

@@ -100,7 +100,7 @@ ECO 2's route stage takes 68 minutes at 12 threads (run ECO 2d's took 25): the r
 The route stage's check does not judge markers on one routed net alone; ECO 2 leaves 6 (end-of-line and spacing between a net's own shapes, on `eco2_eco2n_20251` and `eco2_eco2_rectify_slot_ready_far`), which sign-off's routing check and deck pass.
 Why a third round of run ECO 2d, which routed both nets of each corner-spacing marker, left the same places was not found.
 
-CI (`.ci/run` on a clean clone with an empty environment and home) passed in 24 minutes at commit b3d9556.
+CI (`.ci/run` on a clean clone with an empty environment and home) passed in 30 minutes at commit 4c220e7 (release 1.0).
 
 runs/index.rst lists every run and what it decided.
 
