@@ -1,27 +1,29 @@
 # ECO sources
 
 # The frozen sources stay as they are. Each ECO is applied to a copy in
-# build/eco1 or build/eco2, and ECO 2 starts from the copy of ECO 1.
-ECO_FROZEN := $(shell find rtl tb tests -type f 2>/dev/null)
+# build/eco1 or build/eco2, and ECO 2 starts from the copy of ECO 1. The
+# copy is made again only when the content of the sources or patches
+# changes, and only the source folders are replaced, so the step's
+# netlists and layouts stay.
+ECO_FROZEN := $(sort $(shell find rtl tb tests -type f 2>/dev/null))
 ECO_PATCH := patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch
 
-# Apply one step's patches to its copy
-# $(1) step (eco1 or eco2). The RTL patch must exist, and the bench patch is applied when present.
-define eco_apply
-	@echo "eco: $(1): applying eco/$(1)/rtl.patch"
-	@test -f eco/$(1)/rtl.patch || { echo "eco: $(1): eco/$(1)/rtl.patch is missing"; exit 1; }
-	@$(ECO_PATCH) -d build/$(1) -i $(CURDIR)/eco/$(1)/rtl.patch \
-	  || { echo "eco: $(1): FAILED, eco/$(1)/rtl.patch does not apply"; exit 1; }
-	@if [ -f eco/$(1)/tb.patch ]; then \
-	  echo "eco: $(1): applying eco/$(1)/tb.patch"; \
-	  $(ECO_PATCH) -d build/$(1) -i $(CURDIR)/eco/$(1)/tb.patch \
-	    || { echo "eco: $(1): FAILED, eco/$(1)/tb.patch does not apply"; exit 1; }; \
-	else \
-	  echo "eco: $(1): no eco/$(1)/tb.patch, the bench is copied unchanged"; \
-	fi
-endef
+# Copy the sources and apply one step's patches
+# $(1) step (eco1 or eco2), $(2) folder to copy from. The RTL patch must
+# exist, and the bench patch is applied when present.
+eco_copy = rm -rf build/$(1)/rtl build/$(1)/tb build/$(1)/tests \
+  && mkdir -p build/$(1) && cp -r $(2)/rtl $(2)/tb $(2)/tests build/$(1)/ \
+  && echo "eco: $(1): applying eco/$(1)/rtl.patch" \
+  && { $(ECO_PATCH) -d build/$(1) -i $(CURDIR)/eco/$(1)/rtl.patch || { echo "eco: $(1): FAILED, eco/$(1)/rtl.patch does not apply"; exit 1; }; } \
+  && if [ -f eco/$(1)/tb.patch ]; then \
+       echo "eco: $(1): applying eco/$(1)/tb.patch"; \
+       $(ECO_PATCH) -d build/$(1) -i $(CURDIR)/eco/$(1)/tb.patch || { echo "eco: $(1): FAILED, eco/$(1)/tb.patch does not apply"; exit 1; }; \
+     else \
+       echo "eco: $(1): no eco/$(1)/tb.patch, the bench is copied unchanged"; \
+     fi \
+  && touch build/$(1)/sources.done
 
-.PHONY: eco-sources eco1-sources eco2-sources eco-synth-check clean-eco-sources
+.PHONY: eco-sources eco1-sources eco2-sources eco-synth-check clean-eco-sources build/eco1/sources.done build/eco2/sources.done
 
 eco-sources: build/eco1/sources.done build/eco2/sources.done
 
@@ -30,20 +32,14 @@ eco1-sources: build/eco1/sources.done
 eco2-sources: build/eco2/sources.done
 
 # Copy the frozen sources and apply ECO 1
-build/eco1/sources.done: $(ECO_FROZEN) $(wildcard eco/eco1/*.patch)
-	@rm -rf build/eco1
-	@mkdir -p build/eco1
-	@cp -r rtl tb tests build/eco1/
-	$(call eco_apply,eco1)
-	@touch $@
+build/eco1/sources.done:
+	@$(STAGE) eco1-sources $@ '$(call eco_copy,eco1,.)' \
+	  $(ECO_FROZEN) eco/eco1/rtl.patch $(wildcard eco/eco1/tb.patch)
 
 # Copy ECO 1 and apply ECO 2
-build/eco2/sources.done: build/eco1/sources.done $(wildcard eco/eco2/*.patch)
-	@rm -rf build/eco2
-	@mkdir -p build/eco2
-	@cp -r build/eco1/rtl build/eco1/tb build/eco1/tests build/eco2/
-	$(call eco_apply,eco2)
-	@touch $@
+build/eco2/sources.done: build/eco1/sources.done
+	@$(STAGE) eco2-sources $@ '$(call eco_copy,eco2,build/eco1)' \
+	  $(ECO_FROZEN) eco/eco1/rtl.patch $(wildcard eco/eco1/tb.patch) eco/eco2/rtl.patch $(wildcard eco/eco2/tb.patch)
 
 # Elaborate and synthesize each revision with Yosys, and count cells and flops
 ECO_SYNTH := build/eco-synth
