@@ -36,7 +36,7 @@ STAGE := flow/stage.sh
 OPENROAD := openroad -no_splash -exit
 SDC := constraints/*.sdc
 
-.PHONY: all synth outline floorplan place legal cts grt eco route final gds ci-flow check-flow check-floorplan check-floorplan-bad clean-flow
+.PHONY: all synth outline floorplan place legal cts grt route final gds ci-flow check-flow check-floorplan check-floorplan-bad clean-flow
 
 all: final
 
@@ -92,24 +92,12 @@ grt: cts
 # took 45 and 75 minutes at 8 threads.
 ROUTE_CORES ?= 14
 route: grt
-	@$(STAGE) route $(RESULTS)/5_3_fillcell.odb \
+	@$(STAGE) route $(RESULTS)/5_route.odb \
 	  '$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
 	  $(RESULTS)/5_1_grt.odb flow/config.mk flow/repair.mk
 
-# Timing and slew ECO on the routed database, with the wires extracted as
-# sign-off extracts them. It writes the routed database for the final
-# stage, unchanged where nothing needs repair. Its router pass costs as
-# much memory as the route stage's. The repair is off unless
-# LLTX_ECO_REPAIR=1: in run 13 its router needed more than an hour for 40
-# changed cells and had not converged when it was stopped.
-LLTX_ECO_REPAIR ?= 0
-eco: route
-	@$(STAGE) eco $(RESULTS)/5_route.odb \
-	  'LLTX_ECO_REPAIR=$(LLTX_ECO_REPAIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) DONT_USE_CELLS="$(HOLD_DONT_USE)" $(OPENROAD) -threads $(ROUTE_CORES) flow/eco.tcl' \
-	  $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc flow/eco.tcl flow/eco_lib.tcl flow/setup.tcl flow/route_pre.tcl
-
 # Final database and GDS
-final: eco
+final: route
 	@$(STAGE) final $(RESULTS)/6_final.gds \
 	  '$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds' \
 	  $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/final_pre.tcl
@@ -199,6 +187,23 @@ pictures: final
 	python3 scripts/congestion_image.py $(RESULTS)/5_1_grt.odb runs/congestion.png
 	python3 scripts/placement_image.py $(RESULTS)/6_final.odb runs/layout.png
 	python3 scripts/layout_image.py $(RESULTS)/6_final.gds runs/routed.png --width 1200 --layers 40,50,60,70
+
+# Worst setup and hold paths of the base's final database on the wires of
+# its last sign-off run, one session a corner
+WORST_SPEF ?= build/signoff/lltx/parasitics
+WORST_MODE ?= func
+WORST_OUT := build/worst_paths
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(WORST_OUT)
+	@for corner in SS TT FF; do \
+	  PATH_SPEF=$(WORST_SPEF) PATH_MODE=$(WORST_MODE) PATH_CORNER=$$corner PATH_WORK=$(WORST_OUT)/$$corner RESULTS_DIR=$(RESULTS) \
+	    $(OPENROAD) -threads 4 scripts/worst_paths.tcl > $(WORST_OUT)/$(WORST_MODE)_$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for corner in SS TT FF; do grep -E "^(worst paths: $(WORST_MODE)|FAIL)" $(WORST_OUT)/$(WORST_MODE)_$$corner.log; done; \
+	exit $$status
 
 # Full sign-off of both revisions: the base with the project's own checks,
 # then each ECO step with its own check of macros and supply shapes

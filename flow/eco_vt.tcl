@@ -3,11 +3,11 @@
 # The step's new logic loads start cells on the pointer loop, and at
 # sign-off the paths through them missed setup by a few picoseconds where
 # the placement estimate showed none. Here the routed wires are extracted
-# (the flow's rules, as in the ECO stage of the base), and the cells on
-# the paths under the margin swap to SLVT and nothing else: a flavor swap
-# keeps the cell's size and pins, so no wire changes. The stage fails if
-# setup is not met at SS or hold not met at FF on its own extraction after
-# the swap (hold: below 0 or below its value before). ECO_VT_INPUT, ECO_VT_OUTPUT, ECO_VT_WORK; ECO_VT_MARGIN (ps).
+# with the flow's rules, and the cells on the paths under the margin swap
+# to SLVT and nothing else: a flavor swap keeps the cell's size and pins,
+# so no wire changes. The stage fails if setup is not met at SS or hold not
+# met at FF on its own extraction after the swap (hold: below 0 or below
+# its value before). ECO_VT_INPUT, ECO_VT_OUTPUT, ECO_VT_WORK; ECO_VT_MARGIN (ps).
 
 source $::env(LLTX_ROOT)/flow/setup.tcl
 source $::env(LLTX_ROOT)/flow/eco_lib.tcl
@@ -17,12 +17,15 @@ set work $::env(ECO_VT_WORK)
 set margin $::env(ECO_VT_MARGIN)
 file mkdir $work
 
+# Read the constraints after the wires, since the port delays count from
+# the mean clock arrival as annotated when the constraints are read. Read
+# before the wires, the FF hold on the slot inputs was 9 ps below sign-off's.
 read_corners $platform
 read_db $input
-set ::clock_tree_built 1
-read_sdc $::env(LLTX_ROOT)/constraints/lltx_func.sdc
 source $platform/setRC.tcl
 eco_extract $input $work/before.spef
+set ::clock_tree_built 1
+read_sdc $::env(LLTX_ROOT)/constraints/lltx_func.sdc
 eco_report_slack "routed slack before"
 set hold_before [sta::worst_slack -corner fast -min]
 
