@@ -215,12 +215,14 @@ Hand-off views
 ``make views`` builds the views of the base revision (``views-base``) and
 of the ECO revision, which carries both ECOs (``views-eco``), from their
 routed databases.
-The LEF, Liberty, SDC and netlist views of each revision are also
-committed, under ``views/base`` and ``views/eco``, and each revision's
-sign-off holds them equal to a fresh build.
+The LEF, Liberty and SDC views of each revision are also committed, under
+``views/base`` and ``views/eco``, and each revision's sign-off holds them
+equal to a fresh build.
 Both revisions are signed off, and their committed views come from the
 signed-off layouts.
-The GDS and SPEF are built by ``make`` and not committed.
+The GDS, netlist and SPEF are built by ``make`` and not committed: you find
+them as ``lltx.gds``, ``lltx.v`` and ``lltx_SS.spef`` (with ``_TT`` and
+``_FF``) under ``build/views/base`` and ``build/views/eco``.
 
 .. list-table::
    :header-rows: 1

@@ -78,7 +78,3 @@ built = "build/views/base/*.lib"
 [[rebuilt]]
 committed = "views/base/*.sdc"
 built = "build/views/base/*.sdc"
-
-[[rebuilt]]
-committed = "views/base/*.v"
-built = "build/views/base/*.v"

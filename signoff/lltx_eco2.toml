@@ -88,7 +88,3 @@ built = "build/views/eco/*.lib"
 [[rebuilt]]
 committed = "views/eco/*.sdc"
 built = "build/views/eco/*.sdc"
-
-[[rebuilt]]
-committed = "views/eco/*.v"
-built = "build/views/eco/*.v"
