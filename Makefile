@@ -205,22 +205,25 @@ worst-paths:
 	for corner in SS TT FF; do grep -E "^(worst paths: $(WORST_MODE)|FAIL)" $(WORST_OUT)/$(WORST_MODE)_$$corner.log; done; \
 	exit $$status
 
-# Full sign-off of both revisions: the base with the project's own checks,
-# then each ECO step with its own check of macros and supply shapes
+# Release sign-off of every released configuration: the base with the
+# project's own checks, then each ECO step with its own check of macros and
+# supply shapes. The release bars hold every figure to its record in
+# runs/signoff.csv and the committed views to a fresh build.
 .PHONY: signoff signoff-base signoff-eco1 signoff-eco2
 signoff: signoff-base signoff-eco1 signoff-eco2
 
 signoff-base: final views-base
 	@mkdir -p build
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -v > build/signoff.log 2>&1; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --release -j $(NUM_CORES) -v > build/signoff.log 2>&1; status=$$?; \
 	  tail -40 build/signoff.log; \
 	  $(MAKE) --no-print-directory checks || status=1; \
+	  $(MAKE) --no-print-directory worst-paths || status=1; \
 	  exit $$status
 
 signoff-eco1: eco1-frozen-bad
-	signoff run signoff/lltx_eco1.toml -j $(NUM_CORES) -v > build/signoff-eco1.log 2>&1; status=$$?; \
+	signoff run signoff/lltx_eco1.toml --release -j $(NUM_CORES) -v > build/signoff-eco1.log 2>&1; status=$$?; \
 	  tail -40 build/signoff-eco1.log; exit $$status
 
 signoff-eco2: eco2-frozen-bad views-eco
-	signoff run signoff/lltx_eco2.toml -j $(NUM_CORES) -v > build/signoff-eco2.log 2>&1; status=$$?; \
+	signoff run signoff/lltx_eco2.toml --release -j $(NUM_CORES) -v > build/signoff-eco2.log 2>&1; status=$$?; \
 	  tail -40 build/signoff-eco2.log; exit $$status

@@ -3,33 +3,89 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+started=$(date +%s)
 
-# Run one step and count it
+# Run one step with its output in its own log, and record its verdict and time
 step() {
     local name=$1
     shift
+    local begin
+    begin=$(date +%s)
     echo "CI step $name: $*"
-    if "$@"; then
+    if "$@" > "$logs/$name.log" 2>&1; then
+        echo passed > "$logs/$name.status"
+    else
+        echo FAILED > "$logs/$name.status"
+        tail -60 "$logs/$name.log" | sed "s/^/  $name: /"
+    fi
+    echo "$(( $(date +%s) - begin ))" > "$logs/$name.seconds"
+    echo "CI step $name: $(cat "$logs/$name.status") in $(cat "$logs/$name.seconds") s"
+}
+
+# Mark a step that could not start because one before it failed
+skip() {
+    echo FAILED > "$logs/$1.status"
+    echo 0 > "$logs/$1.seconds"
+    echo "CI step $1: FAILED, not run because step $2 failed"
+}
+
+passed_step() {
+    [ "$(cat "$logs/$1.status" 2>/dev/null)" = passed ]
+}
+
+# Patched sources of the ECO steps, which later steps read
+step eco-sources make eco-sources
+
+# Function checks of each revision beside the three syntheses. Four cores
+# for each sign-off run and one for each synthesis fill the 15 cores.
+step function signoff run signoff/lltx.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci &
+if passed_step eco-sources; then
+    step eco1-function signoff run signoff/lltx_eco1.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco1 &
+    step eco2-function signoff run signoff/lltx_eco2.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco2 &
+    step synthesis make -j 3 synth eco1-synth eco2-synth
+else
+    skip eco1-function eco-sources
+    skip eco2-function eco-sources
+    skip synthesis eco-sources
+fi
+
+# ECO netlists beside the placement, then the placed database's checks and
+# early sign-off side by side
+if passed_step synthesis; then
+    step eco-netlists make eco-netlist-check-bad eco1-prove-bad eco2-prove-bad eco2-netlist-prove-bad &
+    step place make place
+    if passed_step place; then
+        step flow make ci-flow &
+        step early make early &
+    else
+        skip flow place
+        skip early place
+    fi
+else
+    for name in eco-netlists place flow early; do
+        skip "$name" synthesis
+    done
+fi
+wait
+
+# Summary with each step's time
+passed=0
+failed=0
+failures=()
+echo "CI steps:"
+for name in eco-sources function eco1-function eco2-function synthesis eco-netlists place flow early; do
+    status=$(cat "$logs/$name.status" 2>/dev/null || echo FAILED)
+    printf '  %-14s %-7s %5s s\n' "$name" "$status" "$(cat "$logs/$name.seconds" 2>/dev/null || echo -)"
+    if [ "$status" = passed ]; then
         passed=$((passed + 1))
-        echo "CI step $name: passed"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "CI step $name: FAILED"
     fi
-}
-
-step function signoff run signoff/lltx.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
-step eco-sources make eco-sources
-step eco1-function signoff run signoff/lltx_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco1
-step eco2-function signoff run signoff/lltx_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco2
-step eco-netlists make eco-netlist-check-bad eco1-prove-bad eco2-prove-bad eco2-netlist-prove-bad
-step flow make ci-flow
-step early make early
-
-echo "CI failed steps: ${failures[*]:-none}"
+done
+echo "CI took $(( $(date +%s) - started )) s; failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
