@@ -25,7 +25,10 @@ import sys
 from collections import defaultdict
 
 import odb
-from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_netlist import (PLACEMENT_TIMING, Netlist, centre, escaped, free_wires, legalize_alone, location,
+                         neighbour_points, plain, read_design, remove_empty_nets, repair_alone, unloaded_driver)
 
 step = os.environ["ECO_STEP"]
 start_netlist = os.environ["ECO_BASE_NETLIST"]
@@ -48,20 +51,10 @@ def stop(text):
     sys.exit(1)
 
 
-tech = Tech()
-design = Design(tech)
-design.readDb(start_odb)
+tech, design = read_design(start_odb)
 block = design.getBlock()
 db = tech.getDB()
 say(f"read {start_odb}: {len(block.getInsts())} cells")
-
-
-def plain(name):
-    return name.replace("\\", "")
-
-
-def escaped(name):
-    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def pin_dir(cell_type, pin):
@@ -74,53 +67,17 @@ def pin_dir(cell_type, pin):
     return mterm.getIoType()
 
 
-# Netlist reader: one flat module of cell instances
-class Netlist:
+def has_pin(cell_type, pin):
+    return db.findMaster(cell_type).findMTerm(pin) is not None
+
+
+# Step netlists, with each net's driver and loads
+class StepNetlist(Netlist):
     def __init__(self, path):
-        text = open(path).read()
-        text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
-        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-        text = re.sub(r"//[^\n]*", " ", text)
-        start = text.index(";", text.index("module")) + 1
-        body = text[start:text.rindex("endmodule")]
-        self.widths = {}
-        self.inputs = set()
-        self.outputs = set()
-        self.insts = {}
-        for statement in body.split(";"):
-            statement = statement.strip()
-            if not statement:
-                continue
-            words = statement.split(None, 1)
-            if words[0] == "assign":
-                stop(f"{path}: assign statements are not handled: {statement[:80]}")
-            if words[0] in ("input", "output", "wire"):
-                match = re.fullmatch(r"(input|output|wire)\s*(\[(\d+):(\d+)\])?\s*(\\\S+|\S+)", statement)
-                if not match:
-                    stop(f"{path}: unparsed declaration: {statement[:80]}")
-                kind, _, high, low, name = match.groups()
-                name = plain(name)
-                bits = [f"{name}[{i}]" for i in range(int(low), int(high) + 1)] if high else [name]
-                if high:
-                    self.widths[name] = (int(high), int(low))
-                if kind == "input":
-                    self.inputs.update(bits)
-                elif kind == "output":
-                    self.outputs.update(bits)
-                continue
-            match = re.fullmatch(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)", statement, flags=re.S)
-            if not match:
-                stop(f"{path}: unparsed statement: {statement[:80]}")
-            cell_type, name, connections = match.groups()
-            pins = {}
-            for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", connections):
-                bits = self.expand(expression.strip())
-                if len(bits) == 1 and db.findMaster(cell_type).findMTerm(pin) is not None:
-                    pins[pin] = bits[0]
-                else:
-                    for index, bit in enumerate(bits):
-                        pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
-            self.insts[plain(name)] = (cell_type, pins)
+        super().__init__(path, has_pin, stop)
+        if self.assigns:
+            left, right = self.assigns[0]
+            stop(f"{path}: assign statements are not handled: {left} = {right}")
         self.driver = {}
         self.loads = defaultdict(set)
         for name, (cell_type, pins) in self.insts.items():
@@ -130,53 +87,9 @@ class Netlist:
                 else:
                     self.loads[net].add((name, pin))
 
-    def expand(self, expression):
-        if not expression:
-            return []
-        if expression.startswith("{"):
-            bits = []
-            for part in self.split_concat(expression[1:-1]):
-                bits += self.expand(part)
-            return bits
-        match = re.fullmatch(r"(\d+)'([hb])([0-9a-fA-F_]+)", expression)
-        if match:
-            width, radix, digits = match.groups()
-            value = int(digits.replace("_", ""), {"h": 16, "b": 2}[radix])
-            return [f"CONST{(value >> i) & 1}" for i in reversed(range(int(width)))]
-        match = re.fullmatch(r"(\\\S+|[^\s\[]+)\s*(\[(\d+)(:(\d+))?\])?", expression)
-        if not match:
-            stop(f"unparsed net: {expression[:80]}")
-        name, select, high, _, low = match.groups()
-        name = plain(name)
-        if select and low is not None:
-            high, low = int(high), int(low)
-            step_by = -1 if high >= low else 1
-            return [f"{name}[{i}]" for i in range(high, low + step_by, step_by)]
-        if select:
-            return [f"{name}[{high}]"]
-        if name in self.widths:
-            high, low = self.widths[name]
-            return [f"{name}[{i}]" for i in range(high, low - 1, -1)]
-        return [name]
 
-    @staticmethod
-    def split_concat(text):
-        parts, depth, current = [], 0, ""
-        for char in text:
-            if char == "," and depth == 0:
-                parts.append(current.strip())
-                current = ""
-                continue
-            depth += char == "{"
-            depth -= char == "}"
-            current += char
-        if current.strip():
-            parts.append(current.strip())
-        return parts
-
-
-start = Netlist(start_netlist)
-new = Netlist(step_netlist)
+start = StepNetlist(start_netlist)
+new = StepNetlist(step_netlist)
 say(f"start netlist {len(start.insts)} cells, step netlist {len(new.insts)} cells")
 
 added = sorted(n for n in new.insts if n not in start.insts)
@@ -258,15 +171,6 @@ flops_taken = {}
 spare_flops = sorted((i for i in block.getInsts()
                       if i.getName().startswith("spare_") and i.getMaster().isSequential()),
                      key=lambda i: i.getName())
-
-
-def location(inst):
-    box = inst.getBBox()
-    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
-
-
-def centre(points):
-    return (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
 
 
 def neighbours(name):
@@ -444,36 +348,19 @@ for name in removed:
 swept = 0
 while lost:
     net = lost.pop()
-    if net.getBTerms() or any(i.isInputSignal() for i in net.getITerms()):
-        continue
-    drivers = [i.getInst() for i in net.getITerms() if i.isOutputSignal()]
-    if len(drivers) != 1:
-        continue
-    inst = drivers[0]
-    master = inst.getMaster()
-    if (master.getType() != "CORE" or master.isSequential() or inst.isDoNotTouch()
-            or master.getName().startswith(("TIE", "ICG")) or inst.getName().startswith("spare_")):
+    inst = unloaded_driver(net)
+    if inst is None:
         continue
     if any(i.getNet() is not None and i.getNet() != net for i in inst.getITerms() if i.isOutputSignal()):
         continue
     remove(inst)
     swept += 1
-for name in sorted(changed_nets):
-    net = block.findNet(name)
-    if net is not None and not net.isSpecial() and not net.getITerms() and not net.getBTerms():
-        odb.dbNet_destroy(net)
+remove_empty_nets(block, changed_nets)
 say(f"cells removed: {len(removed)} of the netlist, {swept} left driving nothing")
 
 # Place each new cell at the middle of its connected pins
 for inst in created:
-    points = []
-    for iterm in inst.getITerms():
-        net = iterm.getNet()
-        if net is None or net.isSpecial():
-            continue
-        for other in net.getITerms():
-            if other.getInst() != inst and other.getInst().isPlaced():
-                points.append(location(other.getInst()))
+    points = neighbour_points(inst)
     if not points:
         stop(f"{inst.getName()} connects to no placed cell")
     inst.setLocation(*centre(points))
@@ -488,44 +375,17 @@ if total > max_cells:
 
 # Legalize the new cells alone, among the others locked
 design.evalTclString("remove_fillers")
-locked = []
-for inst in block.getInsts():
-    if inst not in created and inst.getPlacementStatus() == "PLACED":
-        inst.setPlacementStatus("LOCKED")
-        locked.append(inst)
-design.evalTclString("detailed_placement")
-for inst in locked:
-    inst.setPlacementStatus("PLACED")
+legalize_alone(block, created, design.evalTclString)
 design.evalTclString("global_connect")
 
 # Size and buffer the new cells for timing, with every other cell and net
 # held, on the placement estimate of the wires (the flow's margins)
 if os.environ.get("ECO_REPAIR", "1") == "1":
-    held = []
-    for inst in block.getInsts():
-        if inst not in created and not inst.isDoNotTouch():
-            inst.setDoNotTouch(True)
-            held.append(inst)
     free_nets = {block.findNet(n) for n in changed_nets} - {None}
-    for net in block.getNets():
-        if net not in free_nets and not net.isSpecial() and not net.isDoNotTouch():
-            net.setDoNotTouch(True)
-            held.append(net)
-    before = set(block.getInsts())
-    design.evalTclString(f"""
-      set ::env(RESULTS_DIR) none
-      source flow/setup.tcl
-      read_corners $platform
-      set ::clock_tree_built 1
-      read_sdc constraints/lltx_func.sdc
-      source $platform/setRC.tcl
-      estimate_parasitics -placement
+    buffers = repair_alone(block, created, free_nets, design.evalTclString, PLACEMENT_TIMING + f"""
       repair_design -slew_margin {os.environ.get('SLEW_MARGIN', '32')} -cap_margin {os.environ.get('CAP_MARGIN', '20')}
       repair_timing -setup -setup_margin {os.environ.get('SETUP_SLACK_MARGIN', '60')} -skip_gate_cloning -skip_pin_swap -skip_buffering -skip_buffer_removal
     """)
-    for item in held:
-        item.setDoNotTouch(False)
-    buffers = [i for i in block.getInsts() if i not in before]
     for inst in buffers:
         created.append(inst)
         for iterm in inst.getITerms():
@@ -534,14 +394,7 @@ if os.environ.get("ECO_REPAIR", "1") == "1":
     for inst in created:
         say(f"after repair: {inst.getName()} {inst.getMaster().getName()}")
     say(f"timing repair added {len(buffers)} buffers")
-    locked = []
-    for inst in block.getInsts():
-        if inst not in buffers and inst.getPlacementStatus() == "PLACED":
-            inst.setPlacementStatus("LOCKED")
-            locked.append(inst)
-    design.evalTclString("detailed_placement")
-    for inst in locked:
-        inst.setPlacementStatus("PLACED")
+    legalize_alone(block, buffers, design.evalTclString)
     design.evalTclString("""
       estimate_parasitics -placement
       report_worst_slack -max -digits 1
@@ -552,18 +405,8 @@ if os.environ.get("ECO_REPAIR", "1") == "1":
         stop(f"the patch adds or moves more than {max_cells} cells")
 
 # Free the changed nets of their wires
-nets = []
-for name in sorted(changed_nets):
-    net = block.findNet(name)
-    if net is None or net.isSpecial():
-        continue
-    wire = net.getWire()
-    if wire is not None:
-        odb.dbWire_destroy(wire)
-    nets.append(name)
+nets = free_wires(block, changed_nets, nets_file)
 say(f"nets to route: {len(nets)}")
-with open(nets_file, "w") as handle:
-    handle.write("".join(f"{n}\n" for n in nets))
 design.writeDb(out_odb)
 if os.environ.get("ECO_OUT_VERILOG"):
     design.evalTclString(f"write_verilog {os.environ['ECO_OUT_VERILOG']}")

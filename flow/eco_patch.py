@@ -14,8 +14,6 @@
 # signatures, left ECO 1's database different from the step's netlist on
 # 19 registers at sign-off, and is no longer used by the flow.
 
-import glob
-import gzip
 import hashlib
 import os
 import random
@@ -24,7 +22,11 @@ import sys
 from collections import defaultdict
 
 import odb
-from openroad import Design, Tech
+
+script = os.path.abspath(__file__) if "__file__" in globals() else os.environ["ECO_SCRIPT"]
+sys.path.insert(0, os.path.dirname(script))
+from eco_netlist import (Netlist, centre, escaped, free_wires, legalize_alone, location, neighbour_points,
+                         operators, plain, read_design, read_liberty, remove_empty_nets, unloaded_driver)
 
 sys.setrecursionlimit(100000)
 
@@ -39,7 +41,6 @@ max_cells = int(os.environ.get("ECO_MAX_CELLS", "300"))
 platform = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7"
 
 report_lines = [line for line in os.environ.get("ECO_EARLIER", "").split("\n") if line]
-script = os.path.abspath(__file__) if "__file__" in globals() else os.environ["ECO_SCRIPT"]
 
 
 def say(text):
@@ -53,26 +54,11 @@ def stop(text):
 
 
 # Read the routed database, or for the netlist step the base's netlist
-tech = Tech()
-design = Design(tech)
 netlist_only = start_odb.endswith(".v")
-if netlist_only:
-    lef = f"{os.environ.get('FLOW_HOME', '/opt/orfs/flow')}/platforms/asap7/lef"
-    for path in ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-                 "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_64x256.lef"]:
-        design.evalTclString(f"read_lef {lef}/{path}")
-    design.evalTclString(f"read_verilog {start_odb}")
-    design.evalTclString("link_design lltx")
-else:
-    design.readDb(start_odb)
+tech, design = read_design(start_odb, platform)
 block = design.getBlock()
 db = tech.getDB()
 say(f"read {start_odb}: {len(block.getInsts())} cells")
-
-
-def plain(name):
-    return name.replace("\\", "")
-
 
 db_insts = {plain(inst.getName()): inst for inst in block.getInsts()}
 master_dirs = {}
@@ -89,108 +75,9 @@ def pin_dir(cell_type, pin):
     return master_dirs.get(key)
 
 
-def bus_width(cell_type, pin):
+def scalar(cell_type, pin):
     master = db.findMaster(cell_type)
-    bits = [m for m in master.getMTerms() if re.fullmatch(re.escape(pin) + r"\[\d+\]", m.getName())]
-    return len(bits)
-
-
-# Netlist reader for the synthesized Verilog: one module, cell instances only
-class Netlist:
-    def __init__(self, path):
-        text = open(path).read()
-        text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
-        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-        text = re.sub(r"//[^\n]*", " ", text)
-        start = text.index(";", text.index("module")) + 1
-        body = text[start:text.rindex("endmodule")]
-        self.widths = {}
-        self.inputs = set()
-        self.outputs = set()
-        self.insts = {}
-        for statement in body.split(";"):
-            statement = statement.strip()
-            if not statement:
-                continue
-            words = statement.split(None, 1)
-            if words[0] == "assign":
-                target, source = words[1].split("=", 1)
-                for left, right in zip(self.expand(target.strip()), self.expand(source.strip())):
-                    self.insts[f"assign_{len(self.insts)}"] = ("BUFx2_ASAP7_75t_L", {"A": right, "Y": left})
-                continue
-            if words[0] in ("input", "output", "wire"):
-                match = re.fullmatch(r"(input|output|wire)\s*(\[(\d+):(\d+)\])?\s*(\\\S+|\S+)", statement)
-                if not match:
-                    stop(f"unparsed declaration: {statement[:80]}")
-                kind, _, high, low, name = match.groups()
-                name = plain(name)
-                bits = [f"{name}[{i}]" for i in range(int(low), int(high) + 1)] if high else [name]
-                if high:
-                    self.widths[name] = (int(high), int(low))
-                if kind == "input":
-                    self.inputs.update(bits)
-                elif kind == "output":
-                    self.outputs.update(bits)
-                continue
-            match = re.fullmatch(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)", statement, flags=re.S)
-            if not match:
-                stop(f"unparsed statement: {statement[:80]}")
-            cell_type, name, connections = match.groups()
-            pins = {}
-            for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", connections):
-                bits = self.expand(expression.strip())
-                if len(bits) == 1 and bus_width(cell_type, pin) == 0:
-                    pins[pin] = bits[0]
-                else:
-                    width = len(bits)
-                    for index, bit in enumerate(bits):
-                        pins[f"{pin}[{width - 1 - index}]"] = bit
-            self.insts[plain(name)] = (cell_type, pins)
-
-    # List the bits of an expression, most significant first
-    def expand(self, expression):
-        if not expression:
-            return []
-        if expression.startswith("{"):
-            bits = []
-            for part in self.split_concat(expression[1:-1]):
-                bits += self.expand(part)
-            return bits
-        match = re.fullmatch(r"(\d+)'([hbd])([0-9a-fA-FxXzZ_]+)", expression)
-        if match:
-            width, radix, digits = match.groups()
-            value = int(digits.replace("_", ""), {"h": 16, "b": 2, "d": 10}[radix])
-            return [f"CONST{(value >> i) & 1}" for i in reversed(range(int(width)))]
-        match = re.fullmatch(r"(\\\S+|[^\s\[]+)\s*(\[(\d+)(:(\d+))?\])?", expression)
-        if not match:
-            stop(f"unparsed net: {expression[:80]}")
-        name, select, high, _, low = match.groups()
-        name = plain(name)
-        if select and low is not None:
-            high, low = int(high), int(low)
-            step_by = -1 if high >= low else 1
-            return [f"{name}[{i}]" for i in range(high, low + step_by, step_by)]
-        if select:
-            return [f"{name}[{high}]"]
-        if name in self.widths:
-            high, low = self.widths[name]
-            return [f"{name}[{i}]" for i in range(high, low - 1, -1)]
-        return [name]
-
-    @staticmethod
-    def split_concat(text):
-        parts, depth, current = [], 0, ""
-        for char in text:
-            if char == "," and depth == 0:
-                parts.append(current.strip())
-                current = ""
-                continue
-            depth += char == "{"
-            depth -= char == "}"
-            current += char
-        if current.strip():
-            parts.append(current.strip())
-        return parts
+    return not [m for m in master.getMTerms() if re.fullmatch(re.escape(pin) + r"\[\d+\]", m.getName())]
 
 
 def is_boundary(cell_type):
@@ -202,25 +89,9 @@ def is_buffer(cell_type):
     return cell_type.startswith(("BUF", "HB"))
 
 
-# Cell functions from the kit's Liberty
-functions = {}
-for path in sorted(glob.glob(f"{platform}/lib/NLDM/asap7sc7p5t_*_[LS]*VT_SS_nldm_*.lib*")):
-    opener = gzip.open if path.endswith(".gz") else open
-    cell = pin = None
-    with opener(path, "rt") as handle:
-        for line in handle:
-            match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)", line)
-            if match:
-                cell = match.group(1)
-                continue
-            match = re.match(r"\s*pin\s*\(\s*\"?([\w]+)", line)
-            if match:
-                pin = match.group(1)
-                continue
-            match = re.match(r'\s*function\s*:\s*"(.*)"', line)
-            if match and cell:
-                expression = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
-                functions[(cell, pin)] = compile(expression, cell, "eval")
+# Cell functions from the kit's Liberty, as Python
+functions = {key: compile(operators(function), key[0], "eval")
+             for key, function in read_liberty(platform, stop)[0].items()}
 
 # Signatures: the values of each net under the same random register and
 # input values in both netlists. Equal signatures are taken as equal logic,
@@ -296,8 +167,8 @@ def swappable(cell_type, first, second):
     return eval(functions[(cell_type, out)], {}, values) == eval(functions[(cell_type, out)], {}, swapped)
 
 
-base = Netlist(base_netlist)
-new = Netlist(new_netlist)
+base = Netlist(base_netlist, scalar, stop, assign_buffer="BUFx2_ASAP7_75t_L")
+new = Netlist(new_netlist, scalar, stop, assign_buffer="BUFx2_ASAP7_75t_L")
 say(f"base netlist {len(base.insts)} cells, patched netlist {len(new.insts)} cells")
 base_s = Structure(base)
 new_s = Structure(new)
@@ -414,11 +285,6 @@ for inst in block.getInsts():
 spare_flops = [i for i in block.getInsts() if i.getName().startswith("spare_") and i.getMaster().isSequential()]
 spares_used = []
 flops_taken = {}
-
-
-def location(inst):
-    box = inst.getBBox()
-    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
 
 def distance(a, b):
@@ -740,7 +606,7 @@ def take_flops():
         if netlist_only:
             flop = db_insts.get(name)
             if flop is None:
-                flop = odb.dbInst_create(block, db.findMaster(cell_type), name.replace("[", "\\[").replace("]", "\\]"))
+                flop = odb.dbInst_create(block, db.findMaster(cell_type), escaped(name))
                 flop.findITerm("CLK").connect(block.findNet("clk"))
                 flop.findITerm("QN").connect(odb.dbNet_create(block, f"{step}_" + re.sub(r"[^A-Za-z0-9_]", "_", name)))
                 created.append(flop)
@@ -754,7 +620,7 @@ def take_flops():
         db_insts[name] = flop
         if not dry:
             say(f"register {name} takes spare flop {flop.getName()}")
-            flop.rename(name.replace("[", "\\[").replace("]", "\\]"))
+            flop.rename(escaped(name))
 
 def walk_roots():
     # Walk the changed inputs of registers, clock gates and macros
@@ -984,15 +850,10 @@ apply_rewires()
 removed = []
 while lost_loads:
     net = lost_loads.pop()
-    if net.isSpecial() or net.getBTerms() or any(i.isInputSignal() for i in net.getITerms()):
+    if net.isSpecial():
         continue
-    drivers = [i.getInst() for i in net.getITerms() if i.isOutputSignal()]
-    if len(drivers) != 1:
-        continue
-    inst = drivers[0]
-    master = inst.getMaster()
-    if (master.getType() != "CORE" or master.isSequential() or inst.isDoNotTouch()
-            or master.getName().startswith(("TIE", "ICG")) or inst.getName().startswith("spare_")):
+    inst = unloaded_driver(net)
+    if inst is None:
         continue
     outputs = [i for i in inst.getITerms() if i.isOutputSignal()]
     if any(i.getNet() is not None and i.getNet() != net and
@@ -1008,26 +869,12 @@ while lost_loads:
     if inst in created:
         created.remove(inst)
     odb.dbInst_destroy(inst)
-for name in sorted(changed_nets):
-    net = block.findNet(name)
-    if net is not None and not net.isSpecial() and not net.getITerms() and not net.getBTerms():
-        odb.dbNet_destroy(net)
+remove_empty_nets(block, changed_nets)
 
 # Place each new cell at the middle of the pins that it connects
 for inst in [] if netlist_only else created:
-    points = []
-    for iterm in inst.getITerms():
-        net = iterm.getNet()
-        if net is None or net.isSpecial():
-            continue
-        for other in net.getITerms():
-            if other.getInst() != inst and other.getInst().isPlaced():
-                points.append(location(other.getInst()))
-    if not points:
-        points = [placement_hint[inst.getName()]]
-    x = sum(p[0] for p in points) // len(points)
-    y = sum(p[1] for p in points) // len(points)
-    inst.setLocation(x, y)
+    points = neighbour_points(inst) or [placement_hint[inst.getName()]]
+    inst.setLocation(*centre(points))
     inst.setPlacementStatus("PLACED")
 
 say(f"cells kept in place on changed logic: {len(role)}")
@@ -1050,29 +897,12 @@ if netlist_only:
 
 # Legalize the new cells alone, among the others locked
 design.evalTclString("remove_fillers")
-locked = []
-for inst in block.getInsts():
-    if inst not in created and inst.getPlacementStatus() == "PLACED":
-        inst.setPlacementStatus("LOCKED")
-        locked.append(inst)
-design.evalTclString("detailed_placement")
-for inst in locked:
-    inst.setPlacementStatus("PLACED")
+legalize_alone(block, created, design.evalTclString)
 design.evalTclString("global_connect")
 
 # Free the changed nets of their wires
-nets = []
-for name in sorted(changed_nets):
-    net = block.findNet(name)
-    if net is None or net.isSpecial():
-        continue
-    wire = net.getWire()
-    if wire is not None:
-        odb.dbWire_destroy(wire)
-    nets.append(name)
+nets = free_wires(block, changed_nets, nets_file)
 say(f"nets to route: {len(nets)}")
-with open(nets_file, "w") as handle:
-    handle.write("".join(f"{n}\n" for n in nets))
 design.writeDb(out_odb)
 with open(report_file, "w") as handle:
     handle.write("".join(f"{line}\n" for line in report_lines))

@@ -14,12 +14,13 @@
 # has no partner in the other, a cell without a function, an unparsed
 # line, a satisfiable miter or an undecided proof fails.
 
-import glob
-import gzip
 import os
 import re
 import subprocess
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_netlist import Netlist, identifier, read_liberty, verilog_function
 
 step_netlist, database_netlist, work = sys.argv[1:4]
 os.makedirs(work, exist_ok=True)
@@ -33,122 +34,13 @@ def stop(text):
 
 
 # Pin directions and functions of the kit's cells
-directions, functions = {}, {}
-libraries = sorted(glob.glob(f"{platform}/lib/NLDM/asap7sc7p5t_*_[LS]*VT_SS_nldm_*.lib*"))
-if not libraries:
-    stop(f"no Liberty found in {platform}/lib/NLDM")
-for path in libraries:
-    opener = gzip.open if path.endswith(".gz") else open
-    cell = pin = None
-    with opener(path, "rt") as handle:
-        for line in handle:
-            match = re.match(r"\s*cell\s*\(\s*\"?(\w+)", line)
-            if match:
-                cell, pin = match.group(1), None
-                continue
-            match = re.match(r"\s*(pin|bus)\s*\(\s*\"?(\w+)", line)
-            if match:
-                pin = match.group(2)
-                continue
-            match = re.match(r"\s*direction\s*:\s*\"?(\w+)", line)
-            if match and cell and pin:
-                directions[(cell, pin)] = match.group(1)
-            match = re.match(r'\s*function\s*:\s*"(.*)"', line)
-            if match and cell and pin:
-                functions[(cell, pin)] = match.group(1)
+functions, directions = read_liberty(platform, stop)
 
 
-def plain(name):
-    return name.replace("\\", "")
-
-
-def identifier(text):
-    return "n_" + re.sub(r"[^A-Za-z0-9_]", lambda m: "_%02x" % ord(m.group(0)), text)
-
-
-def read(path):
-    text = open(path).read()
-    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    text = re.sub(r"//[^\n]*", " ", text)
-    start = text.index(";", text.index("module")) + 1
-    body = text[start:text.rindex("endmodule")]
-    widths, inputs, outputs, insts, assigns = {}, [], [], {}, []
-
-    def expand(expression):
-        expression = expression.strip()
-        if not expression:
-            return []
-        if expression.startswith("{"):
-            parts, depth, current = [], 0, ""
-            for char in expression[1:-1]:
-                if char == "," and depth == 0:
-                    parts.append(current)
-                    current = ""
-                    continue
-                depth += char == "{"
-                depth -= char == "}"
-                current += char
-            parts.append(current)
-            return [bit for part in parts for bit in expand(part)]
-        match = re.fullmatch(r"(\d+)'([hbd])([0-9a-fA-F_]+)", expression)
-        if match:
-            width, radix, digits = match.groups()
-            value = int(digits.replace("_", ""), {"h": 16, "b": 2, "d": 10}[radix])
-            return [f"CONST{(value >> i) & 1}" for i in reversed(range(int(width)))]
-        match = re.fullmatch(r"(\\\S+|[^\s\[]+)\s*(\[(\d+)(:(\d+))?\])?", expression)
-        if not match:
-            stop(f"{path}: unparsed net {expression[:80]}")
-        name, select, high, _, low = match.groups()
-        name = plain(name)
-        if select and low is not None:
-            high, low = int(high), int(low)
-            step = -1 if high >= low else 1
-            return [f"{name}[{i}]" for i in range(high, low + step, step)]
-        if select:
-            return [f"{name}[{high}]"]
-        if name in widths:
-            high, low = widths[name]
-            return [f"{name}[{i}]" for i in range(high, low - 1, -1)]
-        return [name]
-
-    for statement in body.split(";"):
-        statement = statement.strip()
-        if not statement:
-            continue
-        words = statement.split(None, 1)
-        if words[0] == "assign":
-            target, source = words[1].split("=", 1)
-            assigns += list(zip(expand(target), expand(source)))
-            continue
-        if words[0] in ("input", "output", "wire"):
-            match = re.fullmatch(r"(input|output|wire)\s*(\[(\d+):(\d+)\])?\s*(\\\S+|\S+)", statement)
-            if not match:
-                stop(f"{path}: unparsed declaration {statement[:80]}")
-            kind, _, high, low, name = match.groups()
-            name = plain(name)
-            bits = [f"{name}[{i}]" for i in range(int(low), int(high) + 1)] if high else [name]
-            if high:
-                widths[name] = (int(high), int(low))
-            if kind == "input":
-                inputs += bits
-            elif kind == "output":
-                outputs += bits
-            continue
-        match = re.fullmatch(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)", statement, flags=re.S)
-        if not match:
-            stop(f"{path}: unparsed statement {statement[:80]}")
-        cell_type, name, connections = match.groups()
-        pins = {}
-        for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", connections):
-            bits = expand(expression)
-            if len(bits) == 1 and (cell_type, pin) in directions:
-                pins[pin] = bits[0]
-            else:
-                for index, bit in enumerate(bits):
-                    pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
-        insts[plain(name)] = (cell_type, pins)
-    return inputs, outputs, insts, assigns
+# The SRAM has no Liberty here, so its one-bit pins are read as bus bits
+# (ce_in[0]), alike in both netlists
+def in_liberty(cell_type, pin):
+    return (cell_type, pin) in directions
 
 
 def direction(cell_type, pin):
@@ -170,7 +62,8 @@ def original(name):
 
 def combinational(path, module):
     # Write one netlist's next-state logic as a module; return its inputs and outputs
-    inputs, outputs, insts, assigns = read(path)
+    netlist = Netlist(path, in_liberty, stop)
+    inputs, outputs, insts, assigns = netlist.inputs, netlist.outputs, netlist.insts, netlist.assigns
     driver = {left: ("assign", right) for left, right in assigns}
     for name, (cell_type, pins) in insts.items():
         for pin, net in pins.items():
@@ -214,12 +107,7 @@ def combinational(path, module):
                         if waiting:
                             stack.extend(waiting)
                             continue
-                        expression = function
-                        for p in sorted(used, key=len, reverse=True):
-                            expression = re.sub(r"\b%s\b" % p, identifier(pins[p]), expression)
-                        expression = expression.replace("*", "&").replace("+", "|").replace("!", "~")
-                        if function in ("0", "1"):
-                            expression = "1'b" + function
+                        expression = verilog_function(function, {p: pins[p] for p in used})
                         lines.append(f"  wire {identifier(here)} = {expression};")
             done.add(here)
             stack.pop()
@@ -312,7 +200,7 @@ def combinational(path, module):
 # the start's other logic, which the first maps in another structure
 start_insts = None
 if os.environ.get("ECO_PROVE_START"):
-    start_insts = read(os.environ["ECO_PROVE_START"])[2]
+    start_insts = Netlist(os.environ["ECO_PROVE_START"], in_liberty, stop).insts
 step_cut, step_results, step_lines, _ = combinational(step_netlist, "gold")
 database_cut, database_results, database_lines, touched = combinational(database_netlist, "gate")
 if start_insts is not None:

@@ -29,6 +29,9 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_netlist import Netlist
+
 spec, start_netlist, patched_netlist, output, work = sys.argv[1:6]
 os.makedirs(work, exist_ok=True)
 platform = os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7"
@@ -82,35 +85,11 @@ result = subprocess.run(["yosys", "-q", "-l", f"{work}/{prefix}_yosys.log", "-p"
 if result.returncode != 0 or not os.path.exists(mapped):
     stop(f"yosys failed on {spec}: {(result.stderr or result.stdout)[-400:]}")
 
-# Read the mapped cells
-body = open(mapped).read()
-body = body[body.index(";", body.index("module")) + 1:body.rindex("endmodule")]
-cells, aliases, ports = [], {}, set()
-for statement in body.split(";"):
-    statement = " ".join(statement.split())
-    if not statement:
-        continue
-    word = statement.split()[0]
-    if word in ("input", "output", "wire"):
-        match = re.fullmatch(r"(input|output|wire)\s+(\[\d+:\d+\]\s+)?(\\\S+|\w+)", statement)
-        if not match:
-            stop(f"{mapped}: unparsed declaration: {statement}")
-        if word != "wire":
-            ports.add(match.group(3))
-        continue
-    if word == "assign":
-        match = re.fullmatch(r"assign\s+(\S+(?:\s*\[\d+\])?)\s*=\s*(\S+(?:\s*\[\d+\])?)", statement)
-        if not match:
-            stop(f"{mapped}: unparsed assignment: {statement}")
-        aliases[match.group(1).replace(" ", "")] = match.group(2).replace(" ", "")
-        continue
-    match = re.fullmatch(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)", statement)
-    if not match:
-        stop(f"{mapped}: unparsed cell: {statement}")
-    pins = {}
-    for pin in re.finditer(r"\.(\w+)\(([^()]*)\)", match.group(3)):
-        pins[pin.group(1)] = pin.group(2).replace(" ", "")
-    cells.append((match.group(1), pins))
+# Read the mapped cells, kit gates whose pins are all scalar
+mapped_netlist = Netlist(mapped, lambda cell_type, pin: True, stop)
+cells = list(mapped_netlist.insts.values())
+aliases = dict(mapped_netlist.assigns)
+ports = set(mapped_netlist.inputs) | set(mapped_netlist.outputs)
 if not cells:
     stop(f"{mapped}: no cells")
 
@@ -123,11 +102,11 @@ def start_name(net):
         return inputs[net]
     if net in registers:
         return f"{prefix}_{re.sub(r'[^A-Za-z0-9]', '_', net)}"
-    if net in ("1'h0", "1'b0"):
+    if net == "CONST0":
         return "1'b0"
-    if net in ("1'h1", "1'b1"):
+    if net == "CONST1":
         return "1'b1"
-    if re.fullmatch(r"\w+(\[\d+\])?", net) and net.split("[")[0] in ports and net not in outputs:
+    if net in ports and net not in outputs:
         stop(f"{spec}: port bit {net} has no connection")
     return f"{prefix}_{re.sub(r'[^A-Za-z0-9]', '_', net)}"
 

@@ -19,7 +19,9 @@ import sys
 import tempfile
 
 import odb
-from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_netlist import identifier, read_design, read_liberty, verilog_function
 
 in_netlist = os.environ["ECO_IN_NETLIST"]
 out_netlist = os.environ["ECO_OUT_NETLIST"]
@@ -39,38 +41,12 @@ def stop(text):
     sys.exit(1)
 
 
-tech = Tech()
-design = Design(tech)
-for path in ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-             "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_64x256.lef"]:
-    design.evalTclString(f"read_lef {platform}/lef/{path}")
-design.evalTclString(f"read_verilog {in_netlist}")
-design.evalTclString("link_design lltx")
+tech, design = read_design(in_netlist, platform)
 block = design.getBlock()
 db = tech.getDB()
 
 # Cell functions from the kit's Liberty
-functions = {}
-for path in sorted(glob.glob(f"{platform}/lib/NLDM/asap7sc7p5t_*_[LS]*VT_SS_nldm_*.lib*")):
-    opener = gzip.open if path.endswith(".gz") else open
-    cell = pin = None
-    with opener(path, "rt") as handle:
-        for line in handle:
-            match = re.match(r"\s*cell\s*\(\s*\"?(\w+)", line)
-            if match:
-                cell, pin = match.group(1), None
-                continue
-            match = re.match(r"\s*pin\s*\(\s*\"?(\w+)", line)
-            if match:
-                pin = match.group(1)
-                continue
-            match = re.match(r'\s*function\s*:\s*"(.*)"', line)
-            if match and cell and pin:
-                functions[(cell, pin)] = match.group(1)
-
-
-def ident(text):
-    return "n_" + re.sub(r"[^A-Za-z0-9_]", lambda m: "_%02x" % ord(m.group(0)), text)
+functions = read_liberty(platform, stop)[0]
 
 
 def driver(net):
@@ -147,7 +123,7 @@ for index, (root_name, late_name) in enumerate(pairs):
             if name in late_nets:
                 seen.add(name)
                 stack.pop()
-                lines.append(f"  wire {ident(name)} = L;")
+                lines.append(f"  wire {identifier(name)} = L;")
                 continue
             iterm = driver(here)
             if iterm is None or boundary(iterm.getInst()) or name not in reached:
@@ -165,32 +141,29 @@ for index, (root_name, late_name) in enumerate(pairs):
             if pending:
                 stack.extend(pending)
                 continue
-            expression = functions[(cell_type, pin)]
             pins = {i.getMTerm().getName(): i.getNet().getName() for i in inst.getITerms()
                     if i.isInputSignal() and i.getNet() is not None}
-            for p in sorted(pins, key=len, reverse=True):
-                expression = re.sub(r"\b%s\b" % p, ident(pins[p]), expression)
-            expression = expression.replace("*", "&").replace("+", "|").replace("!", "~")
-            lines.append(f"  wire {ident(name)} = {expression};")
+            expression = verilog_function(functions[(cell_type, pin)], pins)
+            lines.append(f"  wire {identifier(name)} = {expression};")
             cone.append(inst)
             seen.add(name)
             stack.pop()
 
     visit(root)
     candidates.update(inst.getName() for inst in cone)
-    if not any(ident(n) in "\n".join(lines) for n in late_nets):
+    if not any(identifier(n) in "\n".join(lines) for n in late_nets):
         stop(f"{late_name} does not reach {root_name}")
     say(f"{root_name}: cone of {len(cone)} gates, {len(inputs)} inputs, late {sorted(late_nets)}")
     ports = sorted(inputs)
     for value in (0, 1):
         with open(f"{work}/cone{index}_{value}.v", "w") as handle:
-            handle.write(f"module cone{index}_{value}({', '.join([ident(p) for p in ports] + ['Y'])});\n")
+            handle.write(f"module cone{index}_{value}({', '.join([identifier(p) for p in ports] + ['Y'])});\n")
             for p in ports:
-                handle.write(f"  input {ident(p)};\n")
+                handle.write(f"  input {identifier(p)};\n")
             handle.write("  output Y;\n")
             handle.write(f"  wire L = 1'b{value};\n")
             handle.write("\n".join(lines) + "\n")
-            handle.write(f"  assign Y = {ident(root_name)};\nendmodule\n")
+            handle.write(f"  assign Y = {identifier(root_name)};\nendmodule\n")
         liberty = " ".join(f"-liberty {f}" for f in library_files)
         script = (f"read_verilog {work}/cone{index}_{value}.v; synth -flatten -top cone{index}_{value}; "
                   f"abc -D 100 {liberty}; opt_clean; "
@@ -214,7 +187,7 @@ for index, (root_name, late_name) in enumerate(pairs):
                 stop("a constant in a mapped cone is not handled")
             name = expression.lstrip("\\").strip()
             for p in ports:
-                if name == ident(p):
+                if name == identifier(p):
                     return block.findNet(p)
             if name not in local:
                 local[name] = odb.dbNet_create(block, f"{prefix}_{index}_{value}_n{len(local)}")

@@ -16,7 +16,9 @@ import os
 import sys
 
 import odb
-from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_netlist import PLACEMENT_TIMING, free_wires, legalize_alone, read_design, repair_alone
 
 step = os.environ["ECO_STEP"]
 start_odb = os.environ["ECO_START_ODB"]
@@ -45,9 +47,7 @@ def tcl(script):
 start_db = odb.dbDatabase.create()
 odb.read_db(start_db, start_odb)
 start_names = {inst.getName() for inst in start_db.getChip().getBlock().getInsts()}
-tech = Tech()
-design = Design(tech)
-design.readDb(patched_odb)
+tech, design = read_design(patched_odb)
 block = design.getBlock()
 
 new = [i for i in block.getInsts() if i.getName() not in start_names]
@@ -101,14 +101,7 @@ for inst in movable:
     inst.setLocation(int(x - box.getDX() / 2), int(y - box.getDY() / 2))
     inst.setPlacementStatus("PLACED")
 
-locked = []
-for inst in block.getInsts():
-    if inst not in movable and inst.getPlacementStatus() == "PLACED":
-        inst.setPlacementStatus("LOCKED")
-        locked.append(inst)
-tcl("detailed_placement")
-for inst in locked:
-    inst.setPlacementStatus("PLACED")
+legalize_alone(block, movable, tcl)
 
 # Size and buffer the new gates with every other cell and net held. A net
 # that a start cell drives stays held too: the resizer cannot buffer a net
@@ -122,25 +115,8 @@ def driven_by_new(net):
 
 
 free_nets = {net for net in (block.findNet(n) for n in nets) if net is not None and driven_by_new(net)}
-held = []
-for inst in block.getInsts():
-    if inst not in movable and not inst.isDoNotTouch():
-        inst.setDoNotTouch(True)
-        held.append(inst)
-for net in block.getNets():
-    if net not in free_nets and not net.isSpecial() and not net.isDoNotTouch():
-        net.setDoNotTouch(True)
-        held.append(net)
-before = set(block.getInsts())
 margins = f"-slew_margin {os.environ.get('SLEW_MARGIN', '32')} -cap_margin {os.environ.get('CAP_MARGIN', '20')}"
-tcl(f"""
-  set ::env(RESULTS_DIR) none
-  source flow/setup.tcl
-  read_corners $platform
-  set ::clock_tree_built 1
-  read_sdc constraints/lltx_func.sdc
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
+buffers = repair_alone(block, movable, free_nets, tcl, PLACEMENT_TIMING + f"""
   puts "eco_timing: worst setup slack at the placement estimate before repair:"
   report_worst_slack -max -digits 1
   report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
@@ -148,22 +124,12 @@ tcl(f"""
   repair_design {margins}
   repair_timing -setup -setup_margin {os.environ.get('SETUP_SLACK_MARGIN', '60')} -skip_gate_cloning -skip_pin_swap -skip_buffering -skip_buffer_removal
 """)
-for item in held:
-    item.setDoNotTouch(False)
-buffers = [i for i in block.getInsts() if i not in before]
 for inst in buffers:
     for iterm in inst.getITerms():
         if iterm.getNet() is not None and not iterm.getNet().isSpecial():
             nets.append(iterm.getNet().getName())
 say(f"timing repair added {len(buffers)} buffers")
-locked = []
-for inst in block.getInsts():
-    if inst not in buffers and inst.getPlacementStatus() == "PLACED":
-        inst.setPlacementStatus("LOCKED")
-        locked.append(inst)
-tcl("detailed_placement")
-for inst in locked:
-    inst.setPlacementStatus("PLACED")
+legalize_alone(block, buffers, tcl)
 tcl("""
   estimate_parasitics -placement
   puts "eco_timing: worst setup slack at the placement estimate after repair:"
@@ -177,17 +143,7 @@ if total > max_cells:
     stop(f"the patch adds or moves more than {max_cells} cells")
 
 # Every net of a moved or new cell loses its wire and is routed
-routed = []
-for name in sorted(set(nets)):
-    net = block.findNet(name)
-    if net is None or net.isSpecial():
-        continue
-    wire = net.getWire()
-    if wire is not None:
-        odb.dbWire_destroy(wire)
-    routed.append(name)
-with open(nets_file, "w") as handle:
-    handle.write("".join(f"{n}\n" for n in routed))
+routed = free_wires(block, set(nets), nets_file)
 say(f"nets to route: {len(routed)}")
 design.writeDb(patched_odb)
 design.evalTclString(f"write_verilog {os.environ['ECO_OUT_VERILOG']}")
