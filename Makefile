@@ -88,8 +88,8 @@ grt: cts
 	  '$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_1_grt' \
 	  $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/repair.mk flow/route_pre.tcl
 
-# Detailed routing, on all but one core of the machine. Its first passes
-# took 45 and 75 minutes at 8 threads.
+# Detailed routing, on all but one core of the machine. It takes about 100
+# minutes and 27 GB, most of it in the first two iterations.
 ROUTE_CORES ?= 14
 route: grt
 	@$(STAGE) route $(RESULTS)/5_route.odb \

@@ -257,6 +257,20 @@ A record follows for each run that decided something.
      - 44 added, 17 removed
      - `r15-eco2-ordinary-held-wiring`_
 
+   * - 1.0.1
+     - release 1.0.1: the base rebuilt from an empty build folder at
+       commit 9b22a82 to GDS and release sign-off, SIGNOFF PASS (30
+       checks); ECO 1 rebuilt the same way, release SIGNOFF PASS (30);
+       ECO 1 and ECO 2 release runs on the build folder rerun with the
+       changed scripts, SIGNOFF PASS (30 and 31)
+     - +24.7 (sign-off, SS)
+     - 0.0
+     - +2.8 (sign-off, FF)
+     - 0
+     - 0 (router, sign-off routing and deck)
+     - 30,957 synthesized
+     - `r16-release-1.0.1`_
+
 .. _r01-first-placement: r01-first-placement.rst
 .. _r02-scan-enable: r02-scan-enable.rst
 .. _r03-first-clock-tree: r03-first-clock-tree.rst
@@ -272,3 +286,4 @@ A record follows for each run that decided something.
 .. _r13-eco-by-difference: r13-eco-by-difference.rst
 .. _r14-eco2-rectification: r14-eco2-rectification.rst
 .. _r15-eco2-ordinary-held-wiring: r15-eco2-ordinary-held-wiring.rst
+.. _r16-release-1.0.1: r16-release-1.0.1.rst

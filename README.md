@@ -47,13 +47,9 @@ The outline that freeze fixes is a die of 258.39 x 172.26 um (44,510 um2), with 
 
 Closed: the specification and review table, the Murphi models of the replay protocol, the reference model, the RTL, the testbench (twelve runs, 100% line and branch coverage, all mutants caught), the constraints for both modes, the flow to GDS, and the base's sign-off (run 14), with review item R6 (hold in both modes).
 
-Known weaknesses: `scripts/worst_paths.tcl` loads both corners in one session, and its hold list at FF (-6.1 ps on a `slot_data` input) disagrees with sign-off, which times one corner a session and passes; only its setup list is used.
-The ECO stage's repair on the routed database (`LLTX_ECO_REPAIR=1`) is not needed by run 14 and has not been shown to converge.
-
-The base's release run (`signoff run signoff/lltx.toml --release`, with the committed LEF, Liberty, SDC and netlist views held equal to a fresh build) also ends with SIGNOFF PASS, 30 checks passed, on the base rebuilt from an empty build folder at commit b3d9556 (every sign-off figure equal to run 14's).
+The base's release run (`signoff run signoff/lltx.toml --release`, with the committed views held equal to a fresh build) also ends with SIGNOFF PASS, 30 checks passed, on the base rebuilt from an empty build folder at commit b3d9556 (every sign-off figure equal to run 14's).
 
 The ECO revision is **signed off**: ECO 1 and ECO 2 each end with SIGNOFF PASS, and so do their release runs (run records "ECO 1 and ECO 2 on run 14's database", "ECO layouts by the netlists' difference", "ECO 2 at early points of the pointer loop" and "ECO 2 routed against ordinary held wiring").
-Release 1.0, the base and the ECO revision, is tagged `v1.0`.
 The patches, benches, models and sign-off configurations (signoff/lltx_eco1.toml and signoff/lltx_eco2.toml) are in place, and the function checks pass on the patched RTL.
 Each step's netlist (`files.synth`) is the start netlist with the changed logic taken from the resynthesized RTL (`make eco2-netlist`); ECO 2's first enters ECO 1's netlist at three early pins of the pointer loop (`eco/eco2/rectify.sv`, `flow/eco_rectify.py`), and is proved equal to the resynthesis on the 632 registers whose logic it changes.
 The layout patch applies the difference between the start netlist and the step's netlist by name to the routed database (`flow/eco_apply.py`), and the patch stage proves the patched database's netlist equal to the step's netlist with Yosys and ABC (`flow/eco_prove.py`) before routing.
@@ -94,15 +90,58 @@ Run ECO 2d, the same patch routed with every held net as special wiring, had fai
 | IR drop, power | at most 3% | VDD 0.76%; 43.37 mW at TT |
 | Throughput, latency, die | 4.0 cycles, 9 cycles, 44,505 to 44,515 um2 | 4, 8, 44,510 um2 |
 
-Known weaknesses: the netlist reader and the Liberty function reader are repeated in the ECO scripts (`flow/eco_patch.py`, `eco_apply.py`, `eco_prove.py`, `eco_shannon.py`, `eco_rectify.py`); one shared module should serve them.
-ECO 2's netlist proof covers the points whose logic it changes; the other 7,056 points rest on random patterns and on sign-off's equivalence of the layout (a whole proof was not decided in 1,800 s).
-ECO 2's route stage takes 68 minutes at 12 threads (run ECO 2d's took 25): the router's first two iterations of each round visit the whole die and meet the FIXED held wires wherever those nets run.
+Known weaknesses: ECO 2's netlist proof covers the points whose logic it changes; the other 7,056 points rest on random patterns and on sign-off's equivalence of the layout (a whole proof was not decided in 1,800 s).
+ECO 2's route stage took 68 minutes at 12 threads in run ECO 2e, with other runs sharing the machine (run ECO 2d's took 25): the router's first two iterations of each round visit the whole die and meet the FIXED held wires wherever those nets run.
 The route stage's check does not judge markers on one routed net alone; ECO 2 leaves 6 (end-of-line and spacing between a net's own shapes, on `eco2_eco2n_20251` and `eco2_eco2_rectify_slot_ready_far`), which sign-off's routing check and deck pass.
 Why a third round of run ECO 2d, which routed both nets of each corner-spacing marker, left the same places was not found.
 
-CI (`.ci/run` on a clean clone with an empty environment and home) passed in 30 minutes at commit 4c220e7 (release 1.0).
-
 runs/index.rst lists every run and what it decided.
+
+## Releases
+
+The repository is handed over without tags, so each release is named by its commit.
+
+| release | commit | content | sign-off runs |
+|---|---|---|---|
+| 1.0 | 4c220e7 | the base (run 14) and the ECO revision (ECO 1, and ECO 2 from run ECO 2e), with their LEF, Liberty, SDC and netlist views | base: SIGNOFF PASS, 28 checks (run 14, flow of a0778e6), release run PASS, 30 checks (commit b3d9556); ECO 1: PASS, 29 (flow of 6ac7685), release PASS, 30; ECO 2: PASS, 30 (flow of 8ddf029), release PASS, 31 |
+| 1.0.1 | this commit | the layouts of 1.0, equal by checksum, with the hand-off corrections of the run record "Release 1.0.1: hand-off corrections": no committed netlist views, no ECO repair stage in the base's flow, a worst-path script that reads sign-off's figures, one netlist and Liberty reader for the ECO scripts, CI steps side by side | release runs at commit 9b22a82: base SIGNOFF PASS, 30 checks, rebuilt from an empty build folder (20 of 20 recorded figures met); ECO 1 SIGNOFF PASS, 30 checks, both on that build folder and rebuilt from an empty build folder (routed and final databases equal by checksum to the signed-off ones); ECO 2 SIGNOFF PASS, 31 checks, on the build folder whose stages were rerun with the changed scripts (databases equal by checksum to the signed-off ones); its rebuild from an empty build folder was not run |
+
+## Run times
+
+Each figure names the run and what else the machine (15 cores) ran at the time.
+The flow runs on 8 threads, detailed routing on 14, the ECO route stage on 12.
+
+| step | time | machine | run |
+|---|---|---|---|
+| base synthesis to global routing (make grt) | 25 min (synthesis 150 s, floorplan 97 s, placement 301 s, legalization 99 s, clock tree 265 s, global routing 584 s) | the ECO stages' rerun on the main build folder (up to 4 threads) beside it | clean rebuild at commit 9b22a82 |
+| base detailed routing | 99 min (5,913 s), 27 GB | alone | clean rebuild at 9b22a82; the same router violations in every iteration as run 14, and a routed database equal by checksum to run 14's |
+| base fill, report and GDS | 6 min (359 s) | alone | clean rebuild at 9b22a82 |
+| base views (make views-base) | 6 min | two sign-off runs of 3 cores | clean rebuild at 9b22a82 |
+| base release sign-off at 8 cores | 25 min (1,498 s) | two sign-off runs of 3 cores | clean rebuild at 9b22a82 |
+| own checks and worst paths | 5 min | two sign-off runs of 3 cores | clean rebuild at 9b22a82 |
+| ECO 1 synthesis, netlist, patch with proof, route, flavor swap, fill and GDS | 125 s, 82 s, 274 s, 253 s, 139 s, 356 s (21 min) | a sign-off run of 3 cores | clean rebuild at 9b22a82 |
+| ECO 1 release sign-off at 8 cores | 24 min (1,444 s) | a sign-off run of 3 cores for its first 7 minutes | clean rebuild at 9b22a82 |
+| ECO 1 release sign-off at 3 cores | 59 min | the clean rebuild and a second sign-off run | main build folder at 9b22a82 |
+| ECO 2 release sign-off at 3 cores | 63 min (3,775 s), after 7 min of views (make views-eco) | the clean rebuild and a second sign-off run | main build folder at 9b22a82 |
+| base detailed routing | 145 min | other routing and sign-off runs | run 14 |
+| ECO 2 route stage | 68 min (4,101 s) | other runs | run ECO 2e |
+
+A whole `make signoff` from an empty build folder was not timed here: the clean rebuild at 9b22a82 started at `make signoff` and was stopped after ECO 1's release run, 3 h 32 min in, before ECO 2's stages.
+
+CI (`.ci/run` on a clean clone with an empty environment and home) runs its steps side by side:
+
+| CI step | time | runs beside |
+|---|---|---|
+| eco-sources | 0 s | |
+| function | 222 s | the other two function checks and the three syntheses |
+| eco1-function | 234 s | as above |
+| eco2-function | 412 s | as above, then the ECO netlists and the placement |
+| synthesis | 154 s | the three function checks |
+| eco-netlists | 408 s | the placement and the ECO 2 function check |
+| place | 393 s | the ECO netlists and the ECO 2 function check |
+| flow | 51 s | early sign-off and the ECO netlists |
+| early | 78 s | the floorplan checks |
+| whole run | 625 s (10.4 min) | on commit f6f8a0b, with a proof of up to 2 cores from another job beside it |
 
 ## Documents
 
@@ -113,7 +152,7 @@ runs/index.rst lists every run and what it decided.
 | doc/integration.rst | notes for the chip integrator |
 | doc/design_review.rst | review findings and the tests that cover them |
 | runs/ | run table and records |
-| views/base/, views/eco/ | each revision's LEF, Liberty (SS, TT, FF), SDC and netlist views, as `make views-base` and `make views-eco` write them from the signed-off layouts (run 14 and run ECO 2e) |
+| views/base/, views/eco/ | each revision's LEF, Liberty (SS, TT, FF) and SDC views, as `make views-base` and `make views-eco` write them from the signed-off layouts (run 14 and run ECO 2e); the GDS, netlist and SPEF views are built there under build/views and not committed |
 
 ## Tools
 
@@ -131,7 +170,7 @@ The flow needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yos
 | `make model` | reference model self-check and both Murphi models (outside CI) |
 | `make place` | synthesis, outline, floorplan, scan and global placement |
 | `make grt` | repair, clock tree with the macro clock branches, and global routing |
-| `make final` | detailed routing, the ECO stage on the routed database (repair with `LLTX_ECO_REPAIR=1`), fill and GDS |
+| `make final` | detailed routing, fill and GDS |
 | `make eco-sources` | the ECO steps' patched copies of the RTL and bench in build/eco1 and build/eco2 |
 | `make eco-bench` | sign-off's function checks of each ECO step |
 | `make eco2-netlist` | each ECO step's resynthesis and netlist, with the check against the resynthesis |
@@ -139,7 +178,8 @@ The flow needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yos
 | `make eco1-prove-bad`, `make eco2-prove-bad` | the patch proof failing on the start netlist against the step's netlist |
 | `make eco1-frozen`, `make eco2-frozen` | the macros and power grid of a step against its start database (`-bad` shows the check failing on a damaged copy) |
 | `make checks` | the project's own checks (scan shift, four-state reset, SLVT share, targets) |
-| `make signoff` | every stage of both revisions from a clean checkout, the full sign-off runs of the base, ECO 1 and ECO 2, the project's own checks and the ECO steps' frozen checks |
+| `make worst-paths` | the worst setup and hold paths of the base's final database on the wires of its last sign-off run, one session a corner (`WORST_MODE=shift` for the shift mode) |
+| `make signoff` | every stage of both revisions from a clean checkout, the release sign-off runs (`--release`) of the base, ECO 1 and ECO 2, the project's own checks, the worst paths and the ECO steps' frozen checks |
 | `make views-base`, `make views-eco` | hand-off views of a revision: GDS, LEF, netlist, SPEF, constraints, and Liberty at each corner |
 | `make pictures` | the congestion picture at global routing and the layout picture |
 
@@ -148,6 +188,7 @@ The flow runs on 8 threads and detailed routing on 14, fixed in the Makefile, so
 The block is flat, so no flat-timing script stands beside sign-off: sign-off times the one level `lltx` with its macros.
 
 The test command that CI runs is `make ci`.
-It runs sign-off's function checks with coverage and mutants for the base and for each ECO step, both ECO steps' netlists with their check and its failing case and the patch proof's failing cases, the flow through global placement with its floorplan and scan checks, and `signoff run --early` on the placed database.
+It runs sign-off's function checks with coverage and mutants for the base and for each ECO step beside the syntheses of the base and both ECO steps, then both ECO steps' netlists with their check and its failing case and the patch proof's failing cases beside the base's placement, then the floorplan and scan checks of the placed database (with their failing case) beside `signoff run --early` on it.
+Each step's log is in build/ci, and the summary gives each step's time.
 
 Build results go to `build/`, which is not committed.
