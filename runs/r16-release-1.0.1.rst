@@ -205,6 +205,15 @@ what ran beside it. The base's detailed routing took 5,913 s at 14
 threads with the machine otherwise idle (27 GB), against 145 minutes for
 run 14 beside other runs. ECO 1's route stage took 253 s.
 
+CI
+==
+
+``.ci/run`` on a clean clone of commit 1db7c18 with an empty environment
+and home, alone on the machine, passed its 9 steps in 632 s (release
+1.0's CI ran its steps one after another in 30 minutes). The critical
+path is synthesis (176 s), placement (368 s) and early sign-off (88 s);
+the three function checks, at 4 cores each, run beside the syntheses.
+
 Not done
 ========
 

@@ -104,7 +104,7 @@ The repository is handed over without tags, so each release is named by its comm
 | release | commit | content | sign-off runs |
 |---|---|---|---|
 | 1.0 | 4c220e7 | the base (run 14) and the ECO revision (ECO 1, and ECO 2 from run ECO 2e), with their LEF, Liberty, SDC and netlist views | base: SIGNOFF PASS, 28 checks (run 14, flow of a0778e6), release run PASS, 30 checks (commit b3d9556); ECO 1: PASS, 29 (flow of 6ac7685), release PASS, 30; ECO 2: PASS, 30 (flow of 8ddf029), release PASS, 31 |
-| 1.0.1 | this commit | the layouts of 1.0, equal by checksum, with the hand-off corrections of the run record "Release 1.0.1: hand-off corrections": no committed netlist views, no ECO repair stage in the base's flow, a worst-path script that reads sign-off's figures, one netlist and Liberty reader for the ECO scripts, CI steps side by side | release runs at commit 9b22a82: base SIGNOFF PASS, 30 checks, rebuilt from an empty build folder (20 of 20 recorded figures met); ECO 1 SIGNOFF PASS, 30 checks, both on that build folder and rebuilt from an empty build folder (routed and final databases equal by checksum to the signed-off ones); ECO 2 SIGNOFF PASS, 31 checks, on the build folder whose stages were rerun with the changed scripts (databases equal by checksum to the signed-off ones); its rebuild from an empty build folder was not run |
+| 1.0.1 | 1db7c18 | the layouts of 1.0, equal by checksum, with the hand-off corrections of the run record "Release 1.0.1: hand-off corrections": no committed netlist views, no ECO repair stage in the base's flow, a worst-path script that reads sign-off's figures, one netlist and Liberty reader for the ECO scripts, CI steps side by side | release runs at commit 9b22a82, which differs from 1db7c18 in documents and one Makefile comment: base SIGNOFF PASS, 30 checks, rebuilt from an empty build folder (20 of 20 recorded figures met); ECO 1 SIGNOFF PASS, 30 checks, both on that build folder and rebuilt from an empty build folder (routed and final databases equal by checksum to the signed-off ones); ECO 2 SIGNOFF PASS, 31 checks, on the build folder whose stages were rerun with the changed scripts (databases equal by checksum to the signed-off ones); its rebuild from an empty build folder was not run |
 
 ## Run times
 
@@ -133,15 +133,15 @@ CI (`.ci/run` on a clean clone with an empty environment and home) runs its step
 | CI step | time | runs beside |
 |---|---|---|
 | eco-sources | 0 s | |
-| function | 222 s | the other two function checks and the three syntheses |
-| eco1-function | 234 s | as above |
-| eco2-function | 412 s | as above, then the ECO netlists and the placement |
-| synthesis | 154 s | the three function checks |
-| eco-netlists | 408 s | the placement and the ECO 2 function check |
-| place | 393 s | the ECO netlists and the ECO 2 function check |
-| flow | 51 s | early sign-off and the ECO netlists |
-| early | 78 s | the floorplan checks |
-| whole run | 625 s (10.4 min) | on commit f6f8a0b, with a proof of up to 2 cores from another job beside it |
+| function | 234 s | the other two function checks and the three syntheses |
+| eco1-function | 248 s | as above |
+| eco2-function | 416 s | as above, then the ECO netlists and the placement |
+| synthesis | 176 s | the three function checks |
+| eco-netlists | 387 s | the placement and the ECO 2 function check |
+| place | 368 s | the ECO netlists and the ECO 2 function check |
+| flow | 54 s | early sign-off and the ECO netlists |
+| early | 88 s | the floorplan checks |
+| whole run | 632 s (10.5 min) | on commit 1db7c18 (release 1.0.1), with nothing else on the machine; release 1.0's CI ran its steps one after another in 30 minutes |
 
 ## Documents
 
