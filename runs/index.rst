@@ -261,8 +261,9 @@ A record follows for each run that decided something.
      - release 1.0.1: the base rebuilt from an empty build folder at
        commit 9b22a82 to GDS and release sign-off, SIGNOFF PASS (30
        checks); ECO 1 rebuilt the same way, release SIGNOFF PASS (30);
-       ECO 1 and ECO 2 release runs on the build folder rerun with the
-       changed scripts, SIGNOFF PASS (30 and 31)
+       ECO 2 rebuilt through its flavor swap, equal by checksum; ECO 1
+       and ECO 2 release runs on the build folder rerun with the changed
+       scripts, SIGNOFF PASS (30 and 31)
      - +24.7 (sign-off, SS)
      - 0.0
      - +2.8 (sign-off, FF)

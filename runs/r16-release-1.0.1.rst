@@ -214,9 +214,22 @@ and home, alone on the machine, passed its 9 steps in 632 s (release
 path is synthesis (176 s), placement (368 s) and early sign-off (88 s);
 the three function checks, at 4 cores each, run beside the syntheses.
 
+ECO 2 rebuilt
+=============
+
+After CI, ``make signoff-eco2`` continued the clean clone alone on the
+machine. ECO 2's netlist (7f2a9471d62c22fe...), patched database
+(338ff4c731b030a7...), routed database and flavor-swap output
+(95bc49f5abb0a009...) are equal by checksum to the signed-off ones. The
+route stage took 3,581 s at 12 threads (round 1: 85 nets, 1,934 s, the
+same 4 held nets released as in run ECO 2e; round 2: 89 nets, 1,190 s,
+the same 6 markers on one net alone), against 4,101 s for run ECO 2e
+beside other runs.
+
 Not done
 ========
 
-ECO 2 was not rebuilt from an empty build folder here: its release run
-stands on the build folder of release 1.0 with every changed stage rerun
-and equal by checksum.
+ECO 2's fill and GDS stage, views and release run in the clean clone were
+not run to the end: the run was stopped in the fill stage to land. ECO 2's
+release run stands on the build folder of release 1.0 with every changed
+stage rerun and equal by checksum.

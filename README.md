@@ -47,7 +47,7 @@ The outline that freeze fixes is a die of 258.39 x 172.26 um (44,510 um2), with 
 
 Closed: the specification and review table, the Murphi models of the replay protocol, the reference model, the RTL, the testbench (twelve runs, 100% line and branch coverage, all mutants caught), the constraints for both modes, the flow to GDS, and the base's sign-off (run 14), with review item R6 (hold in both modes).
 
-The base's release run (`signoff run signoff/lltx.toml --release`, with the committed views held equal to a fresh build) also ends with SIGNOFF PASS, 30 checks passed, on the base rebuilt from an empty build folder at commit b3d9556 (every sign-off figure equal to run 14's).
+The base's release run (`signoff run signoff/lltx.toml --release`, with the committed views held equal to a fresh build) also ends with SIGNOFF PASS, 30 checks passed, on the base rebuilt from an empty build folder at commit b3d9556 and again at commit 9b22a82 (release 1.0.1), every sign-off figure equal to run 14's.
 
 The ECO revision is **signed off**: ECO 1 and ECO 2 each end with SIGNOFF PASS, and so do their release runs (run records "ECO 1 and ECO 2 on run 14's database", "ECO layouts by the netlists' difference", "ECO 2 at early points of the pointer loop" and "ECO 2 routed against ordinary held wiring").
 The patches, benches, models and sign-off configurations (signoff/lltx_eco1.toml and signoff/lltx_eco2.toml) are in place, and the function checks pass on the patched RTL.
@@ -104,7 +104,7 @@ The repository is handed over without tags, so each release is named by its comm
 | release | commit | content | sign-off runs |
 |---|---|---|---|
 | 1.0 | 4c220e7 | the base (run 14) and the ECO revision (ECO 1, and ECO 2 from run ECO 2e), with their LEF, Liberty, SDC and netlist views | base: SIGNOFF PASS, 28 checks (run 14, flow of a0778e6), release run PASS, 30 checks (commit b3d9556); ECO 1: PASS, 29 (flow of 6ac7685), release PASS, 30; ECO 2: PASS, 30 (flow of 8ddf029), release PASS, 31 |
-| 1.0.1 | 1db7c18 | the layouts of 1.0, equal by checksum, with the hand-off corrections of the run record "Release 1.0.1: hand-off corrections": no committed netlist views, no ECO repair stage in the base's flow, a worst-path script that reads sign-off's figures, one netlist and Liberty reader for the ECO scripts, CI steps side by side | release runs at commit 9b22a82, which differs from 1db7c18 in documents and one Makefile comment: base SIGNOFF PASS, 30 checks, rebuilt from an empty build folder (20 of 20 recorded figures met); ECO 1 SIGNOFF PASS, 30 checks, both on that build folder and rebuilt from an empty build folder (routed and final databases equal by checksum to the signed-off ones); ECO 2 SIGNOFF PASS, 31 checks, on the build folder whose stages were rerun with the changed scripts (databases equal by checksum to the signed-off ones); its rebuild from an empty build folder was not run |
+| 1.0.1 | 1db7c18 | the layouts of 1.0, equal by checksum, with the hand-off corrections of the run record "Release 1.0.1: hand-off corrections": no committed netlist views, no ECO repair stage in the base's flow, a worst-path script that reads sign-off's figures, one netlist and Liberty reader for the ECO scripts, CI steps side by side | release runs at commit 9b22a82, which differs from 1db7c18 in documents and one Makefile comment: base SIGNOFF PASS, 30 checks, rebuilt from an empty build folder (20 of 20 recorded figures met); ECO 1 SIGNOFF PASS, 30 checks, both on that build folder and rebuilt from an empty build folder (routed and final databases equal by checksum to the signed-off ones); ECO 2 SIGNOFF PASS, 31 checks, on the build folder whose stages were rerun with the changed scripts (databases equal by checksum to the signed-off ones); rebuilt from an empty build folder, its netlist, patched and routed databases are equal by checksum to the signed-off ones, and that rebuild was stopped in its fill and GDS stage, before its release run |
 
 ## Run times
 
@@ -123,10 +123,11 @@ The flow runs on 8 threads, detailed routing on 14, the ECO route stage on 12.
 | ECO 1 release sign-off at 8 cores | 24 min (1,444 s) | a sign-off run of 3 cores for its first 7 minutes | clean rebuild at 9b22a82 |
 | ECO 1 release sign-off at 3 cores | 59 min | the clean rebuild and a second sign-off run | main build folder at 9b22a82 |
 | ECO 2 release sign-off at 3 cores | 63 min (3,775 s), after 7 min of views (make views-eco) | the clean rebuild and a second sign-off run | main build folder at 9b22a82 |
+| ECO 2 synthesis, netlist, patch with proof, route, flavor swap | 118 s, 98 s, 248 s, 3,581 s (round 1 1,934 s, round 2 1,190 s), 115 s | alone | clean rebuild at 9b22a82 |
 | base detailed routing | 145 min | other routing and sign-off runs | run 14 |
-| ECO 2 route stage | 68 min (4,101 s) | other runs | run ECO 2e |
+| ECO 2 route stage | 68 min (4,101 s) | other runs | run ECO 2e; 60 min alone in the clean rebuild |
 
-A whole `make signoff` from an empty build folder was not timed here: the clean rebuild at 9b22a82 started at `make signoff` and was stopped after ECO 1's release run, 3 h 32 min in, before ECO 2's stages.
+A whole `make signoff` from an empty build folder was not timed here: the clean rebuild at 9b22a82 ran `make signoff` through ECO 1's release run (3 h 32 min), was stopped to leave the machine to CI, then ran `make signoff-eco2` through ECO 2's flavor swap (71 min) and was stopped in its fill stage to land.
 
 CI (`.ci/run` on a clean clone with an empty environment and home) runs its steps side by side:
 
