@@ -25,6 +25,12 @@ OUTLINE_FILES = $(RESULTS)/1_synth.odb flow/outline.tcl
 SIGNOFF_CONFIG := signoff/lltx.toml
 EARLY_OUT := build/signoff-early
 VARIANT_CTS_FILES :=
+VARIANT_GRT_FILES :=
+ORFS_LATE = $(ORFS)
+ORFS_GRT = $(ORFS)
+LATE_DONT_USE = $(HOLD_DONT_USE)
+ROUTE_POST :=
+VARIANT_ROUTE_FILES :=
 PICTURES := runs/
 else ifeq ($(VARIANT),b)
 DESIGN_JSON := eco/eco2/design.json
@@ -37,6 +43,18 @@ OUTLINE_FILES := flow/b_outline.mk
 SIGNOFF_CONFIG := signoff/lltx_b.toml
 EARLY_OUT := build/signoff-b-early
 VARIANT_CTS_FILES := flow/b_clock.mk flow/b_cts_pre.tcl flow/b_cts_post.tcl flow/b_clock_balance.tcl
+# From global routing on, the RVT cells are read as well, for the power
+# recovery at the end of global routing (flow/b_vt_recover.tcl); repair
+# never picks them
+VARIANT_GRT_FILES := flow/b_route_pre.tcl flow/b_vt_recover.tcl
+ORFS_LATE = $(ORFS) ASAP7_USE_VT="LVT SLVT RVT"
+ORFS_GRT = $(ORFS_LATE) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/b_route_pre.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/b_vt_recover.tcl
+LATE_DONT_USE = $(HOLD_DONT_USE) *_ASAP7_75t_R
+# After detailed routing, the LVT logic cells left over take their RVT twins
+# where the extracted wires leave the slack (flow/b_vt_routed.tcl)
+ROUTE_POST = && VT_INPUT=$(RESULTS)/5_route.odb VT_OUTPUT=$(RESULTS)/5_route.odb VT_WORK=$(WORK)/vt RESULTS_DIR=$(RESULTS) \
+  $(OPENROAD) -threads 4 flow/b_vt_routed.tcl > $(WORK)/vt_routed.log 2>&1 && grep "^VT routed" $(WORK)/vt_routed.log
+VARIANT_ROUTE_FILES := flow/b_vt_routed.tcl flow/eco_lib.tcl flow/setup.tcl
 CHECKS_RESULTS := build/b/flow/results/asap7/lltx/base
 CHECKS_OUT := build/b/checks
 CHECKS_DESIGN := $(DESIGN_JSON)
@@ -129,21 +147,21 @@ cts: legal
 # Global routing and the repair after it
 grt: cts
 	@$(STAGE) grt $(RESULTS)/5_1_grt.odb \
-	  '$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_1_grt' \
-	  $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_FILES) flow/repair.mk flow/route_pre.tcl
+	  '$(ORFS_GRT) DONT_USE_CELLS="$(LATE_DONT_USE)" do-5_1_grt' \
+	  $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW_FILES) flow/repair.mk flow/route_pre.tcl $(VARIANT_GRT_FILES)
 
 # Detailed routing, on all but one core of the machine. It takes about 100
 # minutes and 27 GB, most of it in the first two iterations.
 ROUTE_CORES ?= 14
 route: grt
 	@$(STAGE) route $(RESULTS)/5_route.odb \
-	  '$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
-	  $(RESULTS)/5_1_grt.odb $(FLOW_FILES) flow/repair.mk
+	  '$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS="$(LATE_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc$(ROUTE_POST)' \
+	  $(RESULTS)/5_1_grt.odb $(FLOW_FILES) flow/repair.mk $(VARIANT_ROUTE_FILES)
 
 # Final database and GDS
 final: route
 	@$(STAGE) final $(RESULTS)/6_final.gds \
-	  '$(ORFS) DONT_USE_CELLS="$(HOLD_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds' \
+	  '$(ORFS_LATE) DONT_USE_CELLS="$(LATE_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds' \
 	  $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FLOW_FILES) flow/final_pre.tcl
 
 gds: final

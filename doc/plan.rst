@@ -732,10 +732,17 @@ a placement estimate reads about 1.8 mW below sign-off.
 
 Register group clocks
   Each register group's flops are split at the median of the wider side
-  of their spread into clusters of at most 32, and each cluster gets one
-  BUFx12 leaf buffer at its centre, driven by the group's gate.
+  of their spread into clusters of at most 32 flops within 55 um of
+  half-perimeter, and each cluster gets one BUFx12 leaf buffer at its
+  centre, driven by the group's gate.
   A cluster's load is 32 clock pins of 0.46 fF and its short wire, so the
   flops see about 30 ps of clock transition at TT.
+  The bound on the spread came from run B2, whose clusters were bounded by
+  count alone: on its sign-off wires at TT, the leaves under 60 um of
+  half-perimeter reached at most 54.5 ps at a flop, and five of the 22
+  wider ones went over the limit of 60 ps (up to 102.8 ps), the transition
+  made in the leaf's wires rather than at its buffer (33 ps at the buffer's
+  output).
   The gated nets and leaf nets are kept off the tree builder, which then
   balances only the gates' clock pins with the ungated flops.
   A gate alone cannot drive a group: with ICGx4 gates and no buffer the
@@ -745,9 +752,18 @@ Register group clocks
 Leaf balancing
   The tree builder balances the gates, not the flops behind them, so the
   leaves are balanced after the tree against the mean of the core
-  registers at SS, to within 20 ps, by making a late group's gate an
-  ICGx4 and then its late leaves BUFx16f, and by putting a BUFx4 in front
-  of an early leaf.
+  registers at SS, aiming at 20 ps, by making a late group's gate an
+  ICGx4 and then its late leaves BUFx16f, and by putting a BUFx2 in front
+  of an early leaf (a BUFx4 until run B4; a BUFx2 draws about half its
+  internal power).
+  The balancing runs after the macro clock branches are joined to the tree
+  and legalizes what each round adds, in up to six rounds; run B2 balanced
+  before the branches and on unlegalized cells, and its leaves lay from
+  -48 to +50 ps of the mean at the end of the stage against the 36.4 ps
+  that it had printed.
+  Leaves whose gate and buffer are already the largest stay late; in
+  runs B4 and B5 the last round left 9 and 7 of them, within 36.5 and
+  40.0 ps.
   This keeps the port registers inside sign-off's window of 5% of the
   period (47 ps), which the base's settings alone miss on stepping B's
   placement.
@@ -764,9 +780,50 @@ Repair margins
   setup slack falls by 77 ps at the 95th percentile of the endpoints near
   closure, so neither margin is wider than the data.
 
-With these changes the estimate at global routing falls from 41.55 mW
-(base settings) to 39.07 mW, and the clock network from 6.27 mW to
+Threshold voltage
+  At the end of global routing (``flow/b_vt_recover.tcl``) each LVT logic
+  cell or flop outside the clock network and the spare cells takes its
+  RVT twin, which has the same outline and pins (the kit's LEF differs
+  only in the threshold implant layer), where every path through it keeps
+  at least 80 ps of setup slack at SS on the global route's wires: above
+  the 77 ps gap to extracted wires, so a slowed path stays as far from
+  sign-off as a repaired one.
+  The kit's RVT cells draw about a sixth less internal power than the LVT
+  cells at TT (Liberty tables averaged: SDFHx1 0.180 against 0.215,
+  XNOR2x2 0.387 against 0.466, BUFx2 0.267 against 0.333) and are about 27%
+  slower at SS (1.24 to 1.30 at the tables' middle for NAND2x1, XNOR2x2,
+  BUFx2, INVx2 and AO22x1); their leakage is a tenth, but cell leakage is
+  small at TT (the 1.34 mW of leakage is mostly the macros').
+  Cells are swapped in passes from 400 ps of slack down to 150 ps, and a
+  swapped cell goes back to LVT when a path through it falls under 80 ps,
+  when it is a flop capturing a path under the repair's hold margin of
+  15 ps (a slower data path or launching flop only adds hold slack), or
+  when its output transition exceeds the repair's slew target of 218 ps.
+  The clock tree stays LVT, so the balance is not moved.
+  On run B2's global route with placement wires, the swap took 30,171 of
+  35,209 eligible cells and the estimate fell from 38.92 to 37.71 mW: logic
+  0.62 mW, repair buffers 0.27, registers 0.29.
+
+Threshold voltage on the routed database
+  After detailed routing, ``flow/b_vt_routed.tcl`` extracts the routed
+  wires with the flow's rules, which on run B4 gave sign-off's setup and
+  hold slack to 0.1 ps, and swaps the LVT combinational cells left over
+  where every path through them keeps 10 ps of setup slack on them. On
+  run B4's routed database it swapped 1,905 cells and saved 0.076 mW in the
+  estimate on the extracted wires.
+
+With the clock tree changes the estimate at global routing falls from
+41.55 mW (base settings) to 39.07 mW, and the clock network from 6.27 mW to
 3.71 mW with the gates.
+Sign-off of the runs that followed (run records "Stepping B, run B2" and
+"Stepping B, runs B3 to B6"): B2 40.77 mW; B4, with the leaf spread bound
+and the swap at global routing, 40.08 mW; B6, B4 with the swap on the routed
+database, 40.005 mW with every other check met. The goal is missed by
+0.005 mW after these three attempts and is listed as pending.
+The leaf spread bound that holds the clock transition costs 0.49 mW of
+clock power (B4 against B2), and B5's lighter leaves (55 um and BUFx2
+delay buffers), which met the goal at 39.84 mW, missed clock transition,
+the port register window and hold.
 The remaining power is set by the design more than by the implementation.
 The encoder's 512 output bits are broadcast to the five macros of a row
 and to the lane striper, and their wires and repair buffers draw about

@@ -6,7 +6,11 @@
 # the encoder's second stage spread past the sign-off window. Each round
 # times the leaves at the slow corner against the mean of all core
 # registers: a late group's gate becomes an ICGx4 and then its late
-# leaves BUFx16f, and an early leaf gets a BUFx4 in front of it.
+# leaves BUFx16f, and an early leaf gets a BUFx4 in front of it. The cells
+# that a round adds or resizes are legalized before the next round times
+# them, since a delay buffer put on its leaf's spot moved when legalized
+# later, and the rounds go on until the leaves are inside the window, at
+# most six; the last timing is printed.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set window 20.0
@@ -46,7 +50,8 @@ proc leaf_arrivals {} {
 }
 
 set added 0
-for {set round 1} {$round <= 4} {incr round} {
+set rounds 6
+for {set round 1} {$round <= $rounds + 1} {incr round} {
   estimate_parasitics -placement
   lassign [leaf_arrivals] target means
   set late {}
@@ -62,7 +67,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   puts [format "Leaf balancing round %d: core mean %.1f ps, leaves within %.1f ps, %d late, %d early" \
     $round $target $spread [llength $late] [llength $early]]
-  if {![llength $late] && ![llength $early]} {
+  if {(![llength $late] && ![llength $early]) || $round > $rounds} {
     break
   }
 
@@ -78,9 +83,9 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 
   # Delay an early leaf by one buffer in front of it. A leaf that an
-  # earlier round made BUFx16f goes back to its own buffer instead: a BUFx4
-  # in front of a BUFx16f left its 32 flops 91 ps of clock transition at
-  # TT in sign-off (run B1), over the limit of 60 ps.
+  # earlier round made BUFx16f goes back to its own buffer instead, the
+  # smaller step. With a BUFx2 in front (run B5), the port registers spread
+  # to 55.6 ps at sign-off, over the window of 47 ps.
   foreach entry $early {
     lassign $entry net_name lead
     set leaf [[[$block findNet $net_name] getFirstOutput] getInst]
@@ -101,5 +106,6 @@ for {set round 1} {$round <= 4} {incr round} {
     $buffer setPlacementStatus PLACED
     incr added
   }
+  detailed_placement
 }
 puts "Leaf balancing: $added delay buffers added"

@@ -9,9 +9,14 @@ set corner $::env(VIEW_CORNER)
 # model took the slow clock-to-output. The SRAM has a typical view only.
 suppress_message STA 1212
 suppress_message STA 1140
-foreach flavor {LVT SLVT} {
+# Stepping B holds RVT cells as well. The FF corner has a second
+# SIMPLE_RVT library; the first of each group is read, as sign-off does.
+set groups {}
+foreach flavor {LVT SLVT RVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_${corner}_nldm_*.lib*]] {
-    if {![string match {*DFFHQN[HV]*} $lib]} {
+    regexp {asap7sc7p5t_([A-Z]+_[A-Z]*VT)_} [file tail $lib] -> group
+    if {![string match {*DFFHQN[HV]*} $lib] && $group ni $groups} {
+      lappend groups $group
       read_liberty $lib
     }
   }

@@ -295,6 +295,59 @@ A record follows for each run that decided something.
      - 0 (router, sign-off routing)
      - 35,893 placed
      - `r18-stepping-b-clock-tree`_
+   * - B2
+     - B1 with the leaf balancing corrected, to GDS; sign-off (no record):
+       clock transition 102.8 ps over 60 on 77 pins, power 40.77 mW over
+       the goal; the rest passes but frozen, whose base was not yet built
+     - +47.6 (sign-off, SS)
+     - 0.0
+     - +0.24 (sign-off, FF)
+     - 0
+     - 0 (router, sign-off drc)
+     - 35,857 placed
+     - `r19-stepping-b-run-b2`_
+   * - B3
+     - leaves bounded to 50 um and the swap to RVT at global routing;
+       stopped in global routing (map::at)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r20-stepping-b-threshold-voltage`_
+   * - B4
+     - balancing on the finished tree, swap at global routing, to GDS;
+       sign-off (no record): power 40.081 mW, the rest passes
+     - +17.4 (sign-off, SS)
+     - 0.0
+     - +12.7 (sign-off, FF)
+     - 0
+     - 0 (router, sign-off drc)
+     - 36,290 placed
+     - `r20-stepping-b-threshold-voltage`_
+   * - B5
+     - B4 with 55 um leaves and BUFx2 delay buffers, to GDS; sign-off:
+       power 39.843 mW met, port registers 55.6 ps over 47, clock
+       transition 61.9 ps over 60, hold -0.38 ps at FF
+     - +24.8 (sign-off, SS)
+     - 0.0
+     - -0.38 (sign-off, FF)
+     - 0
+     - 0 (router, sign-off drc)
+     - 36,082 placed
+     - `r20-stepping-b-threshold-voltage`_
+   * - B6
+     - B4's routed database with the routed swap to RVT, to GDS;
+       sign-off with record: power 40.005 mW, 0.005 over the goal (listed
+       pending), the other 28 checks pass
+     - +10.2 (sign-off, SS)
+     - 0.0
+     - +12.5 (sign-off, FF)
+     - 0
+     - 0 (router, sign-off drc)
+     - 36,290 placed
+     - `r20-stepping-b-threshold-voltage`_
 
 .. _r01-first-placement: r01-first-placement.rst
 .. _r02-scan-enable: r02-scan-enable.rst
@@ -314,3 +367,5 @@ A record follows for each run that decided something.
 .. _r16-release-1.0.1: r16-release-1.0.1.rst
 .. _r17-stepping-b-first-pass: r17-stepping-b-first-pass.rst
 .. _r18-stepping-b-clock-tree: r18-stepping-b-clock-tree.rst
+.. _r19-stepping-b-run-b2: r19-stepping-b-run-b2.rst
+.. _r20-stepping-b-threshold-voltage: r20-stepping-b-threshold-voltage.rst

@@ -17,6 +17,24 @@ lltx,setup_slack_ns,0.024688
 lltx,synth_cells,30957
 lltx,timed_endpoints,24646
 lltx,wire_length_um,859044
+lltx_b,bench_cycles,4398
+lltx_b,bench_flit_cycles,4
+lltx_b,bench_latency_cycles,8
+lltx_b,bench_workload_end_ns,3917.4
+lltx_b,bench_workload_start_ns,153.4
+lltx_b,cell_area_um2,5557.87
+lltx_b,core_area_um2,43584.7
+lltx_b,die_area_um2,44510.3
+lltx_b,excepted_endpoints,160
+lltx_b,exceptions,18
+lltx_b,hold_slack_ns,0.012516
+lltx_b,max_delays_ns,10.941
+lltx_b,period_ns,0.941
+lltx_b,power_mw,40.0045
+lltx_b,setup_slack_ns,0.010174
+lltx_b,synth_cells,30912
+lltx_b,timed_endpoints,24662
+lltx_b,wire_length_um,851787
 lltx_eco1,bench_cycles,4398
 lltx_eco1,bench_flit_cycles,4
 lltx_eco1,bench_latency_cycles,8

@@ -13,7 +13,8 @@ foreach name {GAP_ODB GAP_OUT} {
 set platform $::env(FLOW_HOME)/platforms/asap7
 suppress_message STA 1212
 suppress_message STA 1140
-foreach flavor {LVT SLVT} {
+# Stepping B holds RVT cells as well
+foreach flavor {LVT SLVT RVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_SS_nldm_*.lib*]] {
     if {![string match {*DFFHQN[HV]*} $lib]} {
       read_liberty $lib

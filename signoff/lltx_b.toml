@@ -71,3 +71,16 @@ reason = "write data bits 31:16 reach only reserved register bits, which ignore 
 what = "constant_output"
 names = ["cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[31]"]
 reason = "read data bits 31:24 are set only by the ID register, whose value has these bits at 0"
+
+# Committed hand-off views of stepping B, held equal to a fresh `make views-b`
+[[rebuilt]]
+committed = "views/b/*.lef"
+built = "build/views/b/*.lef"
+
+[[rebuilt]]
+committed = "views/b/*.lib"
+built = "build/views/b/*.lib"
+
+[[rebuilt]]
+committed = "views/b/*.sdc"
+built = "build/views/b/*.sdc"

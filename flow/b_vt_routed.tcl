@@ -1,0 +1,205 @@
+# Stepping B: power recovery by threshold voltage on the routed database
+#
+# The swap at the end of global routing (flow/b_vt_recover.tcl) keeps
+# 80 ps of setup slack on every path it slows, measured on the global
+# route's wires, because those wires are an estimate. Here the routed
+# wires are extracted with the flow's rules (as flow/eco_vt.tcl does for
+# the ECO steps), and the LVT logic cells left over take their RVT twins
+# where every path through them keeps the setup bound below on these
+# wires. A flavor swap keeps the cell's outline and pins (the kit's LEF
+# differs only in the threshold implant layer), so no wire changes.
+#
+# Only combinational cells are swapped: a slower data path only adds hold
+# slack in both modes, and the flops, clock network and spare cells keep
+# their cells. The stage fails if setup at SS falls under the bound or
+# hold at FF falls below its value before, on its own extraction.
+# Environment: VT_INPUT, VT_OUTPUT, VT_WORK.
+
+source $::env(LLTX_ROOT)/flow/setup.tcl
+source $::env(LLTX_ROOT)/flow/eco_lib.tcl
+set input $::env(VT_INPUT)
+set output $::env(VT_OUTPUT)
+set work $::env(VT_WORK)
+file mkdir $work
+
+# Setup bound in ps on the flow's extraction. On run B4's routed database
+# the flow's extraction gave sign-off's slack to 0.1 ps (setup 17.4 ps at
+# SS, hold 12.7 ps at FF in both), so the bound keeps a positive margin at
+# sign-off as well.
+set setup_bound 10.0
+set slew_target [expr {320.0 * (1.0 - 0.32)}]
+set bounds {200.0 120.0 80.0 60.0 45.0 30.0 20.0}
+
+# SS and FF views of the three flavors; the FF corner has a second
+# SIMPLE_RVT library, and the first of each group is read, as sign-off does
+suppress_message STA 1212
+suppress_message STA 1140
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  set groups {}
+  foreach flavor {LVT SLVT RVT} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_${tag}_nldm_*.lib*]] {
+      regexp {asap7sc7p5t_([A-Z]+_[A-Z]*VT)_} [file tail $lib] -> group
+      if {![string match {*DFFHQN[HV]*} $lib] && $group ni $groups} {
+        lappend groups $group
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
+}
+read_db $input
+if {[[ord::get_db] findMaster NAND2x1_ASAP7_75t_R] eq "NULL"} {
+  puts "VT routed: FAIL the database holds no RVT library"
+  exit 1
+}
+source $platform/setRC.tcl
+eco_extract $input $work/before.spef
+set ::clock_tree_built 1
+read_sdc $::env(LLTX_ROOT)/constraints/lltx_func.sdc
+eco_report_slack "routed slack before"
+set hold_before [sta::worst_slack -corner fast -min]
+set setup_before [sta::worst_slack -corner slow -max]
+
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Eligible: combinational LVT cells with an RVT twin, outside the clock
+# network and the spare cells
+set eligible {}
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} {
+    continue
+  }
+  if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base] || [regexp {^(ICG|DLL|DHL|TAPCELL|FILLER|DECAP|TIE)} $name]} {
+    continue
+  }
+  if {[[ord::get_db] findMaster ${base}_ASAP7_75t_R] eq "NULL"} {
+    continue
+  }
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+  }
+  if {!$clock} {
+    lappend eligible [list $cell $inst]
+  }
+}
+
+proc inst_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc swap_to {inst suffix} {
+  regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] "_ASAP7_75t_$suffix" twin
+  $inst swapMaster [[ord::get_db] findMaster $twin]
+}
+
+proc setup_path_insts {bound} {
+  set insts [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $bound \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -quiet -of_objects $pin} cell]} {
+        continue
+      }
+      if {$cell ne ""} {
+        dict set insts [[sta::sta_to_db_inst $cell] getName] 1
+      }
+    }
+  }
+  return [dict keys $insts]
+}
+
+puts [format "VT routed: %d eligible LVT cells" [llength $eligible]]
+set swapped [dict create]
+foreach bound $bounds {
+  set pass {}
+  foreach pair $eligible {
+    lassign $pair cell inst
+    if {![dict exists $swapped [$inst getName]] && [inst_slack $cell] > $bound} {
+      lappend pass $pair
+    }
+  }
+  foreach pair $pass {
+    swap_to [lindex $pair 1] R
+    dict set swapped [[lindex $pair 1] getName] $pair
+  }
+  set reverted 0
+  for {set round 1} {$round <= 20} {incr round} {
+    set back {}
+    foreach name [setup_path_insts $setup_bound] {
+      if {[dict exists $swapped $name]} {
+        lappend back $name
+      }
+    }
+    dict for {name pair} $swapped {
+      foreach pin [get_pins -of_objects [lindex $pair 0]] {
+        if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $slew_target} {
+          lappend back $name
+        }
+      }
+    }
+    set back [lsort -unique $back]
+    if {![llength $back]} {
+      break
+    }
+    foreach name $back {
+      swap_to [lindex [dict get $swapped $name] 1] L
+      dict unset swapped $name
+      incr reverted
+    }
+  }
+  if {[llength $back]} {
+    puts "VT routed: FAIL swapped cells still on paths under the bound after 20 rounds"
+    exit 1
+  }
+  puts [format "VT routed: bound %.0f ps: %d swapped, %d put back, %d RVT in all" \
+    $bound [llength $pass] $reverted [dict size $swapped]]
+}
+eco_report_slack "routed slack after"
+
+# Only flavors may change
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    puts "VT routed: FAIL $name is new"
+    exit 1
+  }
+  set before [dict get $masters $name]
+  set now [[$inst getMaster] getName]
+  if {$now ne $before} {
+    if {[regsub {_ASAP7_75t_(L|R)$} $now {}] ne [regsub {_ASAP7_75t_(L|R)$} $before {}]} {
+      puts "VT routed: FAIL $name changed from $before to $now, not only its flavor"
+      exit 1
+    }
+    incr changed
+  }
+}
+puts "VT routed: $changed cells swapped to RVT"
+
+set setup [sta::worst_slack -corner slow -max]
+set hold [sta::worst_slack -corner fast -min]
+if {$setup < min($setup_bound, $setup_before) || $hold < min(0, $hold_before)} {
+  puts [format "VT routed: FAIL after the swap, setup at SS is %.1f ps and hold at FF %.1f ps" $setup $hold]
+  exit 1
+}
+write_db $output
+puts "VT routed: wrote $output"

@@ -95,22 +95,25 @@ ECO 2's route stage took 68 minutes at 12 threads in run ECO 2e, with other runs
 The route stage's check does not judge markers on one routed net alone; ECO 2 leaves 6 (end-of-line and spacing between a net's own shapes, on `eco2_eco2n_20251` and `eco2_eco2_rectify_slot_ready_far`), which sign-off's routing check and deck pass.
 Why a third round of run ECO 2d, which routed both nets of each corner-spacing marker, left the same places was not found.
 
-Stepping B, the next base-layer revision, is **not signed off** and not released.
-It carries the ECO revision's function in its RTL (the patched copy that `make eco-sources` builds), is implemented again from synthesis in the base's outline with the base's pins and pin order, and uses its own clock tree settings (flow/b.mk) to recover power (doc/plan.rst, section "Stepping B").
-Run B1 (run record "Stepping B, run B1: the new clock tree", flow of commit 27d85d5, built again at 9b22ce6) routed with no router violation and took two partial sign-off runs.
-The footprint, placement, routing and structure checks pass, with the outline, pins and pin order equal to the base's final database.
-It fails three checks: 67 flop clock pins see up to 91.2 ps of clock transition at TT (limit 60 ps), one input misses hold at FF by 0.95 ps, and workload power is 40.82 mW against the goal of at most 40.0 mW (ECO revision 43.37 mW; clock network 4.09 mW against 6.6).
-The cause of the clock transition was found (a delay buffer put in front of an upsized leaf buffer), and the leaf balancing step now avoids it; that run, B2, had no result when this was written.
-The bench, function, deck and view checks and the release run of stepping B have not been run.
+Stepping B, the next base-layer revision, is **not signed off** and not released: it meets every check but the workload power goal, by 0.005 mW.
+It carries the ECO revision's function in its RTL (the patched copy that `make eco-sources` builds), is implemented again from synthesis in the base's outline with the base's pins and pin order, and uses its own settings to recover power (doc/plan.rst, section "Stepping B"): register group clocks on leaf buffers (flow/b_clock.mk, flow/b_cts_pre.tcl, flow/b_cts_post.tcl, flow/b_clock_balance.tcl), and cells off the critical paths swapped to RVT at the end of global routing (flow/b_vt_recover.tcl) and on the routed database (flow/b_vt_routed.tcl).
+Run B6 (run record "Stepping B, runs B3 to B6: threshold voltage recovery") is B4's stages, flow of this commit, with the routed swap run on B4's routed database.
+`signoff run signoff/lltx_b.toml --record` on it ends with SIGNOFF FAIL: 28 checks pass, the frozen footprint among them, and the power goal fails at 40.005 mW against at most 40.0 mW (ECO revision 43.37 mW).
+After three attempts (the clock tree, threshold voltage at global routing, lighter leaves with threshold voltage on the routed database) the power goal is listed in signoff/pending, so a sign-off run now ends with SIGNOFF OPEN, and the release run, which allows nothing open, fails.
+Run B5 met the goal at 39.84 mW but missed clock transition, port register skew and hold at FF by 0.38 ps, and its leaf settings were not kept.
+A build of stepping B from an empty build folder at this commit, and its release run, have not been made.
 
-| stepping B figure (run B1, partial sign-off) | limit | measured |
+| stepping B figure (run B6, sign-off) | limit | measured |
 |---|---|---|
-| Setup, func | slack >= 0 | +0.7 ps (SS), +220.7 ps (TT), +315.6 ps (FF) |
-| Hold, both modes | slack >= 0 | +6.1 ps (SS), +10.8 ps (TT), -0.95 ps (FF), missed |
-| Clock | slew at TT at most 60 ps; port registers within 47 ps of the mean | 91.2 ps, missed; 46.9 ps; insertion 349 ps at SS, skew 98 ps |
-| Power, workload at TT | goal at most 40.0 mW | 40.82 mW, missed |
-| Footprint | outline, pins and pin order of the base | equal |
-| Routing, static IR drop | no marker, open or short; at most 3% | 0; 0.89% |
+| Setup, 5% OCV and 30 ps uncertainty | slack >= 0 | func +10.2 ps (SS), +220.3 ps (TT), +287.3 ps (FF); shift +4.62 / +4.71 / +4.76 ns; TNS 0 |
+| Hold, both modes | slack >= 0 | +33.6 ps (SS), +22.8 ps (TT), +12.5 ps (FF) |
+| Clock | slew at TT at most 60 ps; port registers within 47 ps of the mean | 52.0 ps; 38.1 ps; insertion 356.7 ps at SS, skew 115.6 ps |
+| Power, workload at TT | goal at most 40.0 mW | 40.005 mW, missed by 0.005 mW (pending): clock network 4.53, registers 7.71, combinational 20.05, macros 7.71 |
+| Footprint | outline, pins and pin order of the base | equal (sign-off frozen) |
+| Size, utilization | ceiling 62,000 synthesized cells | 30,912 synthesized, 36,290 placed, 48.9% |
+| Routing, DRC, LVS, static IR drop | no marker, open or short; at most 3% | 0, 0, passes; 0.89% |
+| Latency, throughput, die area | at most 9 cycles, 4.0 cycles a flit, 44,505 to 44,515 um2 | 8, 4.000, 44,510 um2 |
+| SLVT share, own checks | at most 32% | 0.37% (88.4% RVT); `make b-checks` and `make b-check-floorplan` pass |
 
 runs/index.rst lists every run and what it decided.
 
@@ -122,6 +125,9 @@ The repository is handed over without tags, so each release is named by its comm
 |---|---|---|---|
 | 1.0 | 4c220e7 | the base (run 14) and the ECO revision (ECO 1, and ECO 2 from run ECO 2e), with their LEF, Liberty, SDC and netlist views | base: SIGNOFF PASS, 28 checks (run 14, flow of a0778e6), release run PASS, 30 checks (commit b3d9556); ECO 1: PASS, 29 (flow of 6ac7685), release PASS, 30; ECO 2: PASS, 30 (flow of 8ddf029), release PASS, 31 |
 | 1.0.1 | 1db7c18 | the layouts of 1.0, equal by checksum, with the hand-off corrections of the run record "Release 1.0.1: hand-off corrections": no committed netlist views, no ECO repair stage in the base's flow, a worst-path script that reads sign-off's figures, one netlist and Liberty reader for the ECO scripts, CI steps side by side | release runs at commit 9b22a82, which differs from 1db7c18 in documents and one Makefile comment: base SIGNOFF PASS, 30 checks, rebuilt from an empty build folder (20 of 20 recorded figures met); ECO 1 SIGNOFF PASS, 30 checks, both on that build folder and rebuilt from an empty build folder (routed and final databases equal by checksum to the signed-off ones); ECO 2 SIGNOFF PASS, 31 checks, on the build folder whose stages were rerun with the changed scripts (databases equal by checksum to the signed-off ones); rebuilt from an empty build folder, its netlist, patched and routed databases are equal by checksum to the signed-off ones, and that rebuild was stopped in its fill and GDS stage, before its release run |
+
+Release 1.1 (stepping B) has not been made, since stepping B's power goal is open.
+On the commit that adds the run record "Stepping B, runs B3 to B6", the release runs of the released configurations were made again on a machine whose build folder began empty: the base (rebuilt from synthesis, routed and final databases equal by checksum to run 14's) SIGNOFF PASS, 30 checks, with `make checks` and `make worst-paths` passing; ECO 1 SIGNOFF PASS, 30 checks; ECO 2 SIGNOFF PASS, 31 checks. Those runs were made before the last changes to stepping B's own scripts and to this README, which the released configurations do not read.
 
 ## Run times
 
@@ -143,6 +149,13 @@ The flow runs on 8 threads, detailed routing on 14, the ECO route stage on 12.
 | ECO 2 synthesis, netlist, patch with proof, route, flavor swap | 118 s, 98 s, 248 s, 3,581 s (round 1 1,934 s, round 2 1,190 s), 115 s | alone | clean rebuild at 9b22a82 |
 | base detailed routing | 145 min | other routing and sign-off runs | run 14 |
 | ECO 2 route stage | 68 min (4,101 s) | other runs | run ECO 2e; 60 min alone in the clean rebuild |
+| base synthesis to global routing | 12 min (synthesis 72 s, floorplan 46 s, placement 134 s, legalization 53 s, clock tree 138 s, global routing 323 s) | stepping B's stages (6 threads) beside it | build from an empty folder, run B6's commit, a faster machine of the same kind |
+| base detailed routing | 46 min (2,731 s) | stepping B's sign-off (6 cores) and stages | the same build; routed database equal by checksum to run 14's |
+| stepping B synthesis to global routing | 14 min (synthesis 76 s, floorplan 46 s, placement 132 s, legalization 53 s, clock tree 188 s, global routing 363 s); 652 s for global routing with the swap to RVT (run B4) | the base's stages beside it | runs B2 and B4 |
+| stepping B detailed routing | 20 min (1,196 s, run B2, beside the base's global routing); 28 min (1,708 s, run B4, beside two sign-off runs) | as given | runs B2, B4 |
+| stepping B routed swap to RVT | 4 min | alone | run B6 |
+| stepping B sign-off at 14 cores | 16 min | the routed swap's checks | run B6 |
+| base release sign-off at 4 cores | 22 min, after views | ECO layouts and stepping B's stages | the same build |
 
 A whole `make signoff` from an empty build folder was not timed here: the clean rebuild at 9b22a82 ran `make signoff` through ECO 1's release run (3 h 32 min), was stopped to leave the machine to CI, then ran `make signoff-eco2` through ECO 2's flavor swap (71 min) and was stopped in its fill stage to land.
 
