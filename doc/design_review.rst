@@ -247,9 +247,8 @@ They are kept for any later change of the outline.
      - ``signoff run signoff/lltx_b.toml``: the frozen outline, pins and
        pin order against the base's final database, and the die-area
        goal. The targets check on stepping B's layout (``make b-checks``).
-       Run B6: frozen passes (outline, pins and pin order equal), the die
-       is 44,510 um2, and ``make b-checks`` passes; power is 40.005 mW,
-       0.005 mW over its goal, and listed as pending.
+       Run B7: frozen passes (outline, pins and pin order equal), the die
+       is 44,510 um2, power is 39.958 mW, and ``make b-checks`` passes.
    * - F2
      - A 161.14 um core is 596.8 rows. The outline script rounds up to 598
        rows and the die becomes 40,157 um2, over the goal.

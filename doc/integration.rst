@@ -224,11 +224,9 @@ The GDS, netlist and SPEF are built by ``make`` and not committed: you find
 them as ``lltx.gds``, ``lltx.v`` and ``lltx_SS.spef`` (with ``_TT`` and
 ``_FF``) under ``build/views/base`` and ``build/views/eco``.
 Stepping B's views (``make views-b``) are committed under ``views/b`` from
-run B6, and its sign-off holds them equal to a fresh build; stepping B is
-not released, since its workload power is 0.005 mW over its goal, and its
-views are not for use in a chip until it is. Its netlist holds RVT cells
-beside LVT and SLVT ones, so a chip's timing of the netlist and SPEF reads
-the kit's RVT Liberty as well.
+run B7, and its sign-off holds them equal to a fresh build. Its netlist
+holds RVT cells beside LVT and SLVT ones, so a chip's timing of the netlist
+and SPEF reads the kit's RVT Liberty as well.
 
 .. list-table::
    :header-rows: 1
@@ -279,8 +277,8 @@ the same outline, pins and pin order, so it is a drop-in for the base and
 the ECO revision in the same place and the same chip routing.
 At the ports and registers it behaves as the ECO revision, and its
 difference is inside: a new placement, clock tree and routing, and most
-cells in their RVT flavor, which draw less power (40.005 mW on the workload
-at TT in run B6, against 43.37 mW for the ECO revision). Its sign-off holds
+cells in their RVT flavor, which draw less power (39.96 mW on the workload
+at TT in run B7, against 43.37 mW for the ECO revision). Its sign-off holds
 the outline, pins and pin order to the base's final database.
 
 .. list-table::

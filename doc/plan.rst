@@ -807,23 +807,26 @@ Threshold voltage
 Threshold voltage on the routed database
   After detailed routing, ``flow/b_vt_routed.tcl`` extracts the routed
   wires with the flow's rules, which on run B4 gave sign-off's setup and
-  hold slack to 0.1 ps, and swaps the LVT combinational cells left over
-  where every path through them keeps 10 ps of setup slack on them. On
-  run B4's routed database it swapped 1,905 cells and saved 0.076 mW in the
-  estimate on the extracted wires.
+  hold slack to 0.1 ps, and swaps the LVT logic cells and flops left over
+  where every path through them keeps 10 ps of setup slack on them, and
+  every path that a swapped flop captures keeps 10 ps of hold slack at FF.
+  Hold in the shift mode is timed after the swap in a session of its own.
+  On run B4's routed database it swapped 2,822 cells and saved 0.123 mW in
+  the estimate on the extracted wires (run B7).
 
 With the clock tree changes the estimate at global routing falls from
 41.55 mW (base settings) to 39.07 mW, and the clock network from 6.27 mW to
 3.71 mW with the gates.
-Sign-off of the runs that followed (run records "Stepping B, run B2" and
-"Stepping B, runs B3 to B6"): B2 40.77 mW; B4, with the leaf spread bound
-and the swap at global routing, 40.08 mW; B6, B4 with the swap on the routed
-database, 40.005 mW with every other check met. The goal is missed by
-0.005 mW after these three attempts and is listed as pending.
+Sign-off of the runs that followed (run records "Stepping B, run B2: leaf
+balancing corrected" and "Stepping B, runs B3 to B7: threshold voltage
+recovery"): B2 40.77 mW; B4, with the leaf spread bound and the swap at
+global routing, 40.08 mW; B6, with the routed swap of combinational cells,
+40.005 mW; B7, with the routed swap of logic cells and flops, 39.958 mW,
+under the goal, with every other check met.
 The leaf spread bound that holds the clock transition costs 0.49 mW of
-clock power (B4 against B2), and B5's lighter leaves (55 um and BUFx2
-delay buffers), which met the goal at 39.84 mW, missed clock transition,
-the port register window and hold.
+clock power (B4 against B2). B5's lighter leaves (55 um and BUFx2 delay
+buffers) met the goal at 39.84 mW but missed clock transition, the port
+register window and hold.
 The remaining power is set by the design more than by the implementation.
 The encoder's 512 output bits are broadcast to the five macros of a row
 and to the lane striper, and their wires and repair buffers draw about

@@ -9,10 +9,13 @@
 # wires. A flavor swap keeps the cell's outline and pins (the kit's LEF
 # differs only in the threshold implant layer), so no wire changes.
 #
-# Only combinational cells are swapped: a slower data path only adds hold
-# slack in both modes, and the flops, clock network and spare cells keep
-# their cells. The stage fails if setup at SS falls under the bound or
-# hold at FF falls below its value before, on its own extraction.
+# Combinational cells and flops are swapped; the clock network and spare
+# cells keep their cells. A slower data path or launching flop only adds
+# hold slack, and a swapped flop that captures a path under the hold bound
+# below goes back. The stage fails if setup at SS falls under the setup
+# bound, or hold at FF below its value before or below 0, in the
+# functional mode on its own extraction, or if hold at FF in the shift
+# mode, timed in a session of its own, falls below 0.
 # Environment: VT_INPUT, VT_OUTPUT, VT_WORK.
 
 source $::env(LLTX_ROOT)/flow/setup.tcl
@@ -29,6 +32,8 @@ file mkdir $work
 set setup_bound 10.0
 set slew_target [expr {320.0 * (1.0 - 0.32)}]
 set bounds {200.0 120.0 80.0 60.0 45.0 30.0 20.0}
+# Hold bound of a path that a swapped flop captures, in ps
+set hold_bound 10.0
 
 # SS and FF views of the three flavors; the FF corner has a second
 # SIMPLE_RVT library, and the first of each group is read, as sign-off does
@@ -67,14 +72,15 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Eligible: combinational LVT cells with an RVT twin, outside the clock
+# Eligible: LVT logic cells and flops with an RVT twin, outside the clock
 # network and the spare cells
 set eligible {}
 foreach cell [get_cells *] {
   set inst [sta::sta_to_db_inst $cell]
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master getType] ne "CORE" || [$master isSequential] || [$inst isDoNotTouch]} {
+  if {[$master getType] ne "CORE" || [$inst isDoNotTouch]
+      || ([$master isSequential] && ![regexp {^(SDF|DFF)} $name])} {
     continue
   }
   if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base] || [regexp {^(ICG|DLL|DHL|TAPCELL|FILLER|DECAP|TIE)} $name]} {
@@ -110,11 +116,15 @@ proc swap_to {inst suffix} {
   $inst swapMaster [[ord::get_db] findMaster $twin]
 }
 
-proc setup_path_insts {bound} {
+proc path_insts {delay corner bound {capture_only 0}} {
   set insts [dict create]
-  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $bound \
+  foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max $bound \
                       -group_path_count 100000 -endpoint_path_count 1] {
-    foreach point [get_property $path_end points] {
+    set points [get_property $path_end points]
+    if {$capture_only} {
+      set points [lrange $points end end]
+    }
+    foreach point $points {
       set pin [get_property $point pin]
       if {[catch {get_cells -quiet -of_objects $pin} cell]} {
         continue
@@ -137,19 +147,25 @@ foreach bound $bounds {
       lappend pass $pair
     }
   }
+  set current [dict create]
   foreach pair $pass {
     swap_to [lindex $pair 1] R
     dict set swapped [[lindex $pair 1] getName] $pair
+    dict set current [[lindex $pair 1] getName] 1
   }
   set reverted 0
   for {set round 1} {$round <= 20} {incr round} {
     set back {}
-    foreach name [setup_path_insts $setup_bound] {
-      if {[dict exists $swapped $name]} {
+    # Only this pass's cells go back: the earlier passes' met the bounds
+    foreach name [concat [path_insts max slow $setup_bound] [path_insts min fast $hold_bound 1]] {
+      if {[dict exists $current $name]} {
         lappend back $name
       }
     }
     dict for {name pair} $swapped {
+      if {![dict exists $current $name]} {
+        continue
+      }
       foreach pin [get_pins -of_objects [lindex $pair 0]] {
         if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $slew_target} {
           lappend back $name
@@ -163,6 +179,7 @@ foreach bound $bounds {
     foreach name $back {
       swap_to [lindex [dict get $swapped $name] 1] L
       dict unset swapped $name
+      dict unset current $name
       incr reverted
     }
   }
@@ -201,5 +218,38 @@ if {$setup < min($setup_bound, $setup_before) || $hold < min(0, $hold_before)} {
   puts [format "VT routed: FAIL after the swap, setup at SS is %.1f ps and hold at FF %.1f ps" $setup $hold]
   exit 1
 }
-write_db $output
+write_db $work/swapped.odb
+
+# Hold at FF in the shift mode, in a session of its own
+set shift [exec openroad -no_splash -threads 4 2>@ stderr << [subst -nocommands {
+  suppress_message STA 1212
+  suppress_message STA 1140
+  set groups {}
+  foreach flavor {LVT SLVT RVT} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_\${flavor}_FF_nldm_*.lib*]] {
+      regexp {asap7sc7p5t_([A-Z]+_[A-Z]*VT)_} [file tail \$lib] -> group
+      if {![string match {*DFFHQN[HV]*} \$lib] && \$group ni \$groups} {
+        lappend groups \$group
+        read_liberty \$lib
+      }
+    }
+  }
+  read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+  read_db $work/swapped.odb
+  read_spef $work/before.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(LLTX_ROOT)/constraints/lltx_shift.sdc
+  puts "SHIFT HOLD [sta::worst_slack -min]"
+  exit
+}]]
+if {![regexp {SHIFT HOLD (-?[0-9.eE+-]+)} $shift -> shift_hold]} {
+  puts "VT routed: FAIL the shift mode's hold was not timed"
+  exit 1
+}
+puts [format "VT routed: shift mode hold at FF %.1f ps" $shift_hold]
+if {$shift_hold < 0} {
+  puts "VT routed: FAIL hold at FF in the shift mode is below 0"
+  exit 1
+}
+file copy -force $work/swapped.odb $output
 puts "VT routed: wrote $output"

@@ -340,10 +340,20 @@ A record follows for each run that decided something.
    * - B6
      - B4's routed database with the routed swap to RVT, to GDS;
        sign-off with record: power 40.005 mW, 0.005 over the goal (listed
-       pending), the other 28 checks pass
+       pending until B7), the other 28 checks pass
      - +10.2 (sign-off, SS)
      - 0.0
      - +12.5 (sign-off, FF)
+     - 0
+     - 0 (router, sign-off drc)
+     - 36,290 placed
+     - `r20-stepping-b-threshold-voltage`_
+   * - B7
+     - B4's routed database with the routed swap of logic cells and flops,
+       to GDS; sign-off with record: power 39.958 mW, every check met
+     - +10.0 (sign-off, SS)
+     - 0.0
+     - +13.4 (sign-off, FF)
      - 0
      - 0 (router, sign-off drc)
      - 36,290 placed

@@ -1,8 +1,8 @@
 =====================================================
-Stepping B, runs B3 to B6: threshold voltage recovery
+Stepping B, runs B3 to B7: threshold voltage recovery
 =====================================================
 
-Runs B3 to B6 follow run B2 (run record "Stepping B, run B2: leaf
+Runs B3 to B7 follow run B2 (run record "Stepping B, run B2: leaf
 balancing corrected"). They bound the register group leaves' spread, time
 the leaf balancing on the finished tree, and swap cells off the critical
 paths to RVT: at the end of global routing (``flow/b_vt_recover.tcl``) and,
@@ -211,21 +211,91 @@ Worst setup paths at SS on B6's sign-off wires (``make b-worst-paths``):
 The routed swap brought many paths to its 10 ps bound, so the worst ten
 sit within 1 ps of each other.
 
+Run B7: the routed swap with flops
+==================================
+
+Two things limited B6's routed swap. A pass put back every swapped cell on
+a path under the bound, also cells that earlier passes had swapped and
+that had met it, so the later passes lost more than they gained (2,322
+cells after the 45 ps pass, 1,905 at the end). And flops were left out,
+since a swapped flop that captures a path can lose hold slack in either
+mode. B7's routed swap (``flow/b_vt_routed.tcl`` as committed):
+
+* puts back only the cells of the pass that broke a bound;
+* takes flops as well, and puts back a swapped flop that captures a path
+  under 10 ps of hold slack at FF in the functional mode;
+* times hold at FF in the shift mode in a session of its own after the
+  swap, and fails if it is below 0.
+
+On B4's routed database it swapped 2,822 cells: setup 10.0 ps at SS, hold
+13.4 ps at FF in the functional mode and 16.8 ps in the shift mode, on the
+flow's extraction. The estimate on the extracted wires fell from 39.392 to
+39.269 mW (B6: 39.316). A first try that took flops but still put back
+earlier passes' cells swapped 1,775 cells and saved 0.006 mW more than B6;
+it was not routed on.
+
+``signoff run signoff/lltx_b.toml --record`` on B7: power 39.958 mW, under
+the goal; every other check passed, and goals failed only on the pending
+row, which nothing failed under any longer and which was then removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure (mode func; shift in brackets)
+     - SS
+     - TT
+     - FF
+   * - setup slack (ps)
+     - +10.0 (+4,621)
+     - +218.8 (+4,713)
+     - +286.6 (+4,765)
+   * - setup TNS (ps)
+     - 0
+     - 0
+     - 0
+   * - hold slack (ps), both modes
+     - +35.8
+     - +23.3
+     - +13.4
+
+Worst setup paths at SS on B7's sign-off wires (``make b-worst-paths``):
+
+.. code-block:: text
+
+   slack ps  startpoint                                  endpoint
+       10.0  u_slot_input.tail[8]$_SDFF_PN0_/QN          u_slot_input.queue_entry[9].low_gate.gate/ENA
+       10.3  u_packer.beat_group[0].word[57]$_DFF_P_/QN  u_encoder.stage1_crc[33]$_DFF_P_/D
+       10.4  u_packer.beat_group[2].word[39]$_DFF_P_/QN  u_encoder.stage1_crc[38]$_DFF_P_/D
+       10.4  u_packer.beat_group[4].word[17]$_DFF_P_/QN  u_encoder.stage1_crc[20]$_DFF_P_/D
+       10.4  u_packer.beat_group[1].word[63]$_DFF_P_/QN  u_encoder.stage1_crc[29]$_DFF_P_/D
+       10.4  u_replay.read_more$_SDFF_PN0_/QN            u_replay.u_sram_north[0].u_macro/addr_in[2]
+       10.5  u_packer.beat_group[2].word[21]$_DFF_P_/QN  u_encoder.stage1_crc[25]$_DFF_P_/D
+       10.6  u_packer.beat_group[4].word[14]$_DFF_P_/QN  u_encoder.stage1_crc[28]$_DFF_P_/D
+       10.7  u_packer.beat_group[6].word[9]$_DFF_P_/QN   u_encoder.stage1_crc[45]$_DFF_P_/D
+       10.8  u_packer.beat_group[2].word[13]$_DFF_P_/QN  u_encoder.stage1_crc[13]$_DFF_P_/D
+
+Cell flavors (``make b-checks``, which passes): 33,012 RVT (91.0%), 3,144
+LVT, 134 SLVT (0.37%).
+
+Power (mW at TT): clock network 4.53, registers 7.69, combinational
+20.03, macros 7.71, total 39.958 (internal 20.26, switching 17.70, leakage
+1.30). Clock insertion 356.6 ps at SS, skew 115.6 ps, port registers within
+38.1 ps of the mean, clock transition at most 52.0 ps at TT. Static drop
+0.89% (6.21 mV). 851,787 um of signal wire, 160.2 pF. 30,912 synthesized
+cells, 36,290 placed. Hold buffers are B4's and B6's: 2,032 in 1,881
+chains.
+
 What the runs decided
 =====================
 
-* Three attempts at the power goal have been made: the register group
-  clock tree (B1), threshold voltage at global routing (B4), and lighter
-  leaves with threshold voltage on the routed database (B5, B6). The best
-  run that meets every other check, B6, is 0.005 mW over the goal, and
-  the goal is listed as pending (signoff/pending). B5 met it but missed
-  clock transition, port register skew and hold; its leaf settings were
-  not kept.
-* The committed flow of stepping B is B6's: leaves bounded to 50 um, BUFx4
+* The committed flow of stepping B is B7's: leaves bounded to 50 um, BUFx4
   delay buffers, the balancing after the macro clock branches, the swap
-  at global routing and the swap on the routed database. B6 was built as
-  B4's stages with the routed swap run on B4's routed database, which is
-  the same order of steps as the committed route stage; the stage stamps
-  of build/b were written for the committed commands, whose only change
-  from B4's is in comments. A build of this commit from an empty build
-  folder has not been made.
+  at global routing, and the swap on the routed database with flops.
+  B7 was built as B4's stages with the routed swap run on B4's routed
+  database, the same order of steps as the committed route stage; the
+  stage stamps of build/b were written for the committed commands, whose
+  only change from B4's is in comments of the clock tree scripts. A build
+  of stepping B from an empty build folder has not been made.
+* B5's lighter leaves met the power goal but missed clock transition, port
+  register skew and hold; its leaf settings were not kept.

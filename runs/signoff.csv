@@ -27,11 +27,11 @@ lltx_b,core_area_um2,43584.7
 lltx_b,die_area_um2,44510.3
 lltx_b,excepted_endpoints,160
 lltx_b,exceptions,18
-lltx_b,hold_slack_ns,0.012516
+lltx_b,hold_slack_ns,0.01338
 lltx_b,max_delays_ns,10.941
 lltx_b,period_ns,0.941
-lltx_b,power_mw,40.0045
-lltx_b,setup_slack_ns,0.010174
+lltx_b,power_mw,39.9577
+lltx_b,setup_slack_ns,0.010002
 lltx_b,synth_cells,30912
 lltx_b,timed_endpoints,24662
 lltx_b,wire_length_um,851787

@@ -95,25 +95,23 @@ ECO 2's route stage took 68 minutes at 12 threads in run ECO 2e, with other runs
 The route stage's check does not judge markers on one routed net alone; ECO 2 leaves 6 (end-of-line and spacing between a net's own shapes, on `eco2_eco2n_20251` and `eco2_eco2_rectify_slot_ready_far`), which sign-off's routing check and deck pass.
 Why a third round of run ECO 2d, which routed both nets of each corner-spacing marker, left the same places was not found.
 
-Stepping B, the next base-layer revision, is **not signed off** and not released: it meets every check but the workload power goal, by 0.005 mW.
+Stepping B, the next base-layer revision, is **signed off** (run B7).
 It carries the ECO revision's function in its RTL (the patched copy that `make eco-sources` builds), is implemented again from synthesis in the base's outline with the base's pins and pin order, and uses its own settings to recover power (doc/plan.rst, section "Stepping B"): register group clocks on leaf buffers (flow/b_clock.mk, flow/b_cts_pre.tcl, flow/b_cts_post.tcl, flow/b_clock_balance.tcl), and cells off the critical paths swapped to RVT at the end of global routing (flow/b_vt_recover.tcl) and on the routed database (flow/b_vt_routed.tcl).
-Run B6 (run record "Stepping B, runs B3 to B6: threshold voltage recovery") is B4's stages, flow of this commit, with the routed swap run on B4's routed database.
-`signoff run signoff/lltx_b.toml --record` on it ends with SIGNOFF FAIL: 28 checks pass, the frozen footprint among them, and the power goal fails at 40.005 mW against at most 40.0 mW (ECO revision 43.37 mW).
-After three attempts (the clock tree, threshold voltage at global routing, lighter leaves with threshold voltage on the routed database) the power goal is listed in signoff/pending, so a sign-off run now ends with SIGNOFF OPEN, and the release run, which allows nothing open, fails.
-Run B5 met the goal at 39.84 mW but missed clock transition, port register skew and hold at FF by 0.38 ps, and its leaf settings were not kept.
-A build of stepping B from an empty build folder at this commit, and its release run, have not been made.
+Run B7 (run record "Stepping B, runs B3 to B7: threshold voltage recovery") is run B4's stages with the routed swap run on B4's routed database, the same steps as the committed flow.
+`signoff run signoff/lltx_b.toml --record` on it met every check and goal, and failed only because the pending row for the power goal, left from run B6 (40.005 mW), no longer had anything under it; the row was removed, and the release run (`--release`) is in the release table.
+A build of stepping B from an empty build folder has not been made; `make signoff` would make one.
 
-| stepping B figure (run B6, sign-off) | limit | measured |
+| stepping B figure (run B7, sign-off) | limit | measured |
 |---|---|---|
-| Setup, 5% OCV and 30 ps uncertainty | slack >= 0 | func +10.2 ps (SS), +220.3 ps (TT), +287.3 ps (FF); shift +4.62 / +4.71 / +4.76 ns; TNS 0 |
-| Hold, both modes | slack >= 0 | +33.6 ps (SS), +22.8 ps (TT), +12.5 ps (FF) |
-| Clock | slew at TT at most 60 ps; port registers within 47 ps of the mean | 52.0 ps; 38.1 ps; insertion 356.7 ps at SS, skew 115.6 ps |
-| Power, workload at TT | goal at most 40.0 mW | 40.005 mW, missed by 0.005 mW (pending): clock network 4.53, registers 7.71, combinational 20.05, macros 7.71 |
+| Setup, 5% OCV and 30 ps uncertainty | slack >= 0 | func +10.0 ps (SS), +218.8 ps (TT), +286.6 ps (FF); shift +4.62 / +4.71 / +4.76 ns; TNS 0 |
+| Hold, both modes | slack >= 0 | +35.8 ps (SS), +23.3 ps (TT), +13.4 ps (FF) |
+| Clock | slew at TT at most 60 ps; port registers within 47 ps of the mean | 52.0 ps; 38.1 ps; insertion 356.6 ps at SS, skew 115.6 ps |
+| Power, workload at TT | goal at most 40.0 mW | 39.958 mW: clock network 4.53, registers 7.69, combinational 20.03, macros 7.71 (ECO revision 43.37 mW) |
 | Footprint | outline, pins and pin order of the base | equal (sign-off frozen) |
 | Size, utilization | ceiling 62,000 synthesized cells | 30,912 synthesized, 36,290 placed, 48.9% |
 | Routing, DRC, LVS, static IR drop | no marker, open or short; at most 3% | 0, 0, passes; 0.89% |
 | Latency, throughput, die area | at most 9 cycles, 4.0 cycles a flit, 44,505 to 44,515 um2 | 8, 4.000, 44,510 um2 |
-| SLVT share, own checks | at most 32% | 0.37% (88.4% RVT); `make b-checks` and `make b-check-floorplan` pass |
+| SLVT share, own checks | at most 32% | 0.37% (91.0% RVT); `make b-checks` passes (scan shift, four-state reset, SLVT share, targets) |
 
 runs/index.rst lists every run and what it decided.
 
@@ -127,8 +125,7 @@ The repository is handed over without tags, so each release is named by its comm
 | 1.0.1 | 1db7c18 | the layouts of 1.0, equal by checksum, with the hand-off corrections of the run record "Release 1.0.1: hand-off corrections": no committed netlist views, no ECO repair stage in the base's flow, a worst-path script that reads sign-off's figures, one netlist and Liberty reader for the ECO scripts, CI steps side by side | release runs at commit 9b22a82, which differs from 1db7c18 in documents and one Makefile comment: base SIGNOFF PASS, 30 checks, rebuilt from an empty build folder (20 of 20 recorded figures met); ECO 1 SIGNOFF PASS, 30 checks, both on that build folder and rebuilt from an empty build folder (routed and final databases equal by checksum to the signed-off ones); ECO 2 SIGNOFF PASS, 31 checks, on the build folder whose stages were rerun with the changed scripts (databases equal by checksum to the signed-off ones); rebuilt from an empty build folder, its netlist, patched and routed databases are equal by checksum to the signed-off ones, and that rebuild was stopped in its fill and GDS stage, before its release run |
 
 Release 1.1 (stepping B) has not been made, since stepping B's power goal is open.
-On the commit that adds the run record "Stepping B, runs B3 to B6", the release runs of the released configurations were made again on a machine whose build folder began empty: the base (rebuilt from synthesis, routed and final databases equal by checksum to run 14's) SIGNOFF PASS, 30 checks, with `make checks` and `make worst-paths` passing; ECO 1 SIGNOFF PASS, 30 checks; ECO 2 SIGNOFF PASS, 31 checks. Those runs were made before the last changes to stepping B's own scripts and to this README, which the released configurations do not read.
-
+At commit fa3fe8f, the release runs of the released configurations were made again on a machine whose build folder began empty (on the working tree before that commit, which differs from it in stepping B's scripts and in documents): the base (rebuilt from synthesis, routed and final databases equal by checksum to run 14's) SIGNOFF PASS, 30 checks, with `make checks` and `make worst-paths` passing; ECO 1 SIGNOFF PASS, 30 checks; ECO 2 SIGNOFF PASS, 31 checks. 
 ## Run times
 
 Each figure names the run and what else the machine (15 cores) ran at the time.
@@ -173,6 +170,7 @@ CI (`.ci/run` on a clean clone with an empty environment and home) runs its step
 | flow | 54 s | early sign-off and the ECO netlists |
 | early | 88 s | the floorplan checks |
 | whole run | 632 s (10.5 min) | on commit 1db7c18 (release 1.0.1), with nothing else on the machine; release 1.0's CI ran its steps one after another in 30 minutes |
+| whole run, with stepping B's synthesis, placement, floorplan checks and early sign-off | 477 s (8 min) | on commit fa3fe8f, on a faster machine of the same kind, beside a sign-off run of 6 cores; it passed |
 
 ## Documents
 
