@@ -264,14 +264,14 @@ and SPEF reads the kit's RVT Liberty as well.
 Revisions
 =========
 
-Two revisions ship, and a third is being implemented.
+Three revisions ship: the base, the ECO revision and stepping B (release 1.1).
 The base revision is the block as signed off before the ECOs.
 The ECO revision carries ECO 1, the split-slot rule, and ECO 2, the replay
 headroom field N, built in that order on the base's routed database.
 Both have the same outline, pins, pin order, macros, power grid and clock
 tree, so the ECO revision drops into the same place and the same chip
 routing.
-Stepping B, not yet released, is the next base-layer revision. It has the ECO revision's
+Stepping B is the next base-layer revision. It has the ECO revision's
 function and is implemented again from synthesis in the base's footprint:
 the same outline, pins and pin order, so it is a drop-in for the base and
 the ECO revision in the same place and the same chip routing.

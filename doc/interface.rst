@@ -952,8 +952,9 @@ Where requests meet
 Revisions
 =========
 
-Two revisions ship: the base revision, which the rest of this document
-describes, and the ECO revision, which carries both ECOs.
+Three revisions ship: the base revision, which the rest of this document
+describes, the ECO revision, which carries both ECOs, and stepping B,
+which behaves as the ECO revision at its ports and registers.
 The ECO revision is built in two steps, and each step is verified on its
 own.
 ECO 1 is applied to the base, and ECO 2 is applied to ECO 1, so the ECO

@@ -9,8 +9,8 @@ It is built flat in ASAP7 for 1.0625 GHz (941 ps) at the SS corner, with ten 64x
 Cells of the routed block from run 14, by unit: the slot input (orange) and packer (yellow) at the west end, the encoder's stage registers (green) around its XOR trees, the replay buffer (blue), the lane register (magenta) along the east edge, the register port (red), other logic in gray, the ECO spare cells in black beside the MODE register (east) and the pointer and ready logic (west), and the ten SRAMs in dark gray.
 runs/routed.png shows the routed GDS on M4 to M7, and runs/congestion.png the congestion at global routing.
 
-Two revisions ship: the base, and the ECO revision, which carries ECO 1 (the split-slot rule) and ECO 2 (the replay headroom field N) built in that order on the base's routed database.
-doc/integration.rst gives how they differ at the ports and registers.
+Three revisions ship: the base; the ECO revision, which carries ECO 1 (the split-slot rule) and ECO 2 (the replay headroom field N) built in that order on the base's routed database; and stepping B (release 1.1), which carries the ECO revision's function, implemented again from synthesis in the base's footprint for lower power.
+doc/integration.rst gives how they differ at the ports and registers (stepping B as the ECO revision).
 
 The base is **signed off**: the full sign-off run on run 14's GDS (the flow of commit a0778e6, recorded in runs/signoff.csv) ends with SIGNOFF PASS, 28 checks passed and nothing pending (runs/r11-signoff-pass.rst).
 The table gives each target of the base against its measured figure and the run that measured it.
@@ -123,9 +123,10 @@ The repository is handed over without tags, so each release is named by its comm
 |---|---|---|---|
 | 1.0 | 4c220e7 | the base (run 14) and the ECO revision (ECO 1, and ECO 2 from run ECO 2e), with their LEF, Liberty, SDC and netlist views | base: SIGNOFF PASS, 28 checks (run 14, flow of a0778e6), release run PASS, 30 checks (commit b3d9556); ECO 1: PASS, 29 (flow of 6ac7685), release PASS, 30; ECO 2: PASS, 30 (flow of 8ddf029), release PASS, 31 |
 | 1.0.1 | 1db7c18 | the layouts of 1.0, equal by checksum, with the hand-off corrections of the run record "Release 1.0.1: hand-off corrections": no committed netlist views, no ECO repair stage in the base's flow, a worst-path script that reads sign-off's figures, one netlist and Liberty reader for the ECO scripts, CI steps side by side | release runs at commit 9b22a82, which differs from 1db7c18 in documents and one Makefile comment: base SIGNOFF PASS, 30 checks, rebuilt from an empty build folder (20 of 20 recorded figures met); ECO 1 SIGNOFF PASS, 30 checks, both on that build folder and rebuilt from an empty build folder (routed and final databases equal by checksum to the signed-off ones); ECO 2 SIGNOFF PASS, 31 checks, on the build folder whose stages were rerun with the changed scripts (databases equal by checksum to the signed-off ones); rebuilt from an empty build folder, its netlist, patched and routed databases are equal by checksum to the signed-off ones, and that rebuild was stopped in its fill and GDS stage, before its release run |
+| 1.1 | be08c56 | the base (routed and final databases rebuilt equal by checksum to run 14's) and the ECO revision of 1.0.1 (rebuilt, release runs passing with the recorded figures; its databases' checksums were not compared), and stepping B (run B7) with its LEF, Liberty and SDC views | stepping B: `--record` run at be08c56's flow met every check and goal (it failed only on the pending row left from run B6, then removed), release run at be08c56 SIGNOFF PASS, 31 checks, on the build of run B7 (run B4's stages and the routed swap; not a build from an empty folder), with `make b-checks` and `make b-check-floorplan` passing; base, ECO 1 and ECO 2: release runs on the working tree before commit fa3fe8f, which differs from be08c56 in stepping B's scripts, views and documents only, SIGNOFF PASS with 30, 30 and 31 checks, the base rebuilt from an empty build folder |
 
-Release 1.1 (stepping B) has not been made, since stepping B's power goal is open.
-At commit fa3fe8f, the release runs of the released configurations were made again on a machine whose build folder began empty (on the working tree before that commit, which differs from it in stepping B's scripts and in documents): the base (rebuilt from synthesis, routed and final databases equal by checksum to run 14's) SIGNOFF PASS, 30 checks, with `make checks` and `make worst-paths` passing; ECO 1 SIGNOFF PASS, 30 checks; ECO 2 SIGNOFF PASS, 31 checks. 
+At commit fa3fe8f, the release runs of the released configurations were made again on a machine whose build folder began empty (on the working tree before that commit, which differs from it in stepping B's scripts and in documents), and stepping B's release run at be08c56 ended with SIGNOFF PASS, 31 checks: the base (rebuilt from synthesis, routed and final databases equal by checksum to run 14's) SIGNOFF PASS, 30 checks, with `make checks` and `make worst-paths` passing; ECO 1 SIGNOFF PASS, 30 checks; ECO 2 SIGNOFF PASS, 31 checks. 
+
 ## Run times
 
 Each figure names the run and what else the machine (15 cores) ran at the time.
@@ -152,6 +153,8 @@ The flow runs on 8 threads, detailed routing on 14, the ECO route stage on 12.
 | stepping B detailed routing | 20 min (1,196 s, run B2, beside the base's global routing); 28 min (1,708 s, run B4, beside two sign-off runs) | as given | runs B2, B4 |
 | stepping B routed swap to RVT | 4 min | alone | run B6 |
 | stepping B sign-off at 14 cores | 16 min | the routed swap's checks | run B6 |
+| stepping B release sign-off at 12 cores | 11 min | own checks and worst paths for the first 3 minutes | run B7, commit be08c56 |
+| stepping B routed swap with flops | 3 min at 12 threads | alone | run B7 |
 | base release sign-off at 4 cores | 22 min, after views | ECO layouts and stepping B's stages | the same build |
 
 A whole `make signoff` from an empty build folder was not timed here: the clean rebuild at 9b22a82 ran `make signoff` through ECO 1's release run (3 h 32 min), was stopped to leave the machine to CI, then ran `make signoff-eco2` through ECO 2's flavor swap (71 min) and was stopped in its fill stage to land.
@@ -213,7 +216,7 @@ The flow needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yos
 | `make pictures` | the congestion picture at global routing and the layout picture |
 | `make b-place`, `make b-grt`, `make b-final` | stepping B's flow stages in build/b: synthesis of the ECO revision's patched RTL, the base's outline, and the base's stages with stepping B's settings (flow/b.mk) |
 | `make b-checks`, `make b-check-floorplan`, `make b-early`, `make b-worst-paths`, `make b-pictures` | the project's own checks, the floorplan check, early sign-off, worst paths and pictures of stepping B |
-| `make signoff-b` | stepping B's views, release sign-off run, own checks and worst paths; it fails until stepping B is signed off, and `make signoff` runs it last, after the released configurations |
+| `make signoff-b` | stepping B's views, release sign-off run, own checks and worst paths; `make signoff` runs it last, after the base and the ECO steps |
 | `make power-estimate`, `make b-power-estimate` | workload power of a stage's database (`POWER_STAGE=4_cts`), from the activity that the ECO revision's last sign-off run recorded |
 | `make estimate-gap`, `make b-estimate-gap` | the global-route estimate of slew and setup slack against the last sign-off run's extracted wires, from which the repair margins are derived |
 
