@@ -271,3 +271,79 @@ They are kept for any later change of the outline.
      - None needed now. A later change of the outline must count the
        tracks with the rail and strap losses.
      - None, as the outline does not change.
+
+Revision B1
+===========
+
+The first plan for revision B1 put the headroom_seen flag in EVENTS[24].
+Its review found the five faults below, and the plan carries every fix.
+No B1 layout or B1 testbench run exists yet, so every cover is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - Firmware reads EVENTS with the flag set and expects
+       ``cfg_rdata[24]`` = 1. A read bit passes a core capture register and
+       then a ``mgmt_clk`` output register, but stepping B has no timing
+       arc on ``cfg_rdata[24]``, because bits 31:24 are constant or merged,
+       and every spare flop is on ``clk``. The second register cannot be
+       made in metal, and a pin driven from a ``clk`` flop breaks the rule
+       that every output leaves a flop of its own clock and fails
+       equivalence on the clock source.
+     - high
+     - The flag is STATUS[7], whose capture and output registers already
+       exist for bit 7 of MODE, SKP_INTERVAL and EVENTS.
+     - B1 testbench reads of STATUS[7] after every set and clear case.
+       Sign-off equivalence, and the port timing of ``cfg_rdata[7]``.
+       Open.
+   * - G2
+     - The start was whatever ``make b-final`` builds, which was never
+       shown to be run B7's layout. Run B7 ran the routed swap on B4's
+       routed database, and no build from an empty folder was made. A
+       rebuild whose routing differs swaps other cells at the 10 ps bound
+       and changes the threshold implant, a base layer, so B1 passes
+       ``[frozen]`` against its own start while its metal no longer fits
+       stepping B's wafers.
+     - medium
+     - The start is run B7's layout. The rebuilt final database is shown
+       equal to run B7's by checksum before the change is applied.
+     - The start checksum in the B1 run record, and the clean-clone check
+       of release 1.1. Open.
+   * - G3
+     - The comparison taps nets that feed the pointer loop's take count.
+       At SS an x1 driver slows by about 7.3 ps a femtofarad, so a BUFx2
+       pin (0.51 fF) and about 1 fF of tap wire cost about 11 ps on a path
+       with 10 ps of margin, and no resizing or flavor swap is left to win
+       it back.
+     - medium
+     - The setup slack of every tapped net is read on run B7's sign-off
+       wires before the patch is mapped, and a net is tapped only with at
+       least 20 ps. Otherwise the change is reported as needing a
+       base-layer stepping.
+     - The B1 run record's table of tapped nets with their slack before
+       and after, and B1's sign-off timing. Open.
+   * - G4
+     - A spare flop renamed to the flag's register name shows under
+       ``base_layers`` and ``clock_tree`` as one cell removed and one
+       added. An ``except`` that lists only the spare's name leaves the
+       new name reported.
+     - low
+     - ``except`` lists each renamed flop by both names, as ECO 2 listed
+       eight names for its four flops.
+     - B1 sign-off frozen, with ``cells_added`` and ``cells_removed`` 0
+       outside the listed names. Open.
+   * - G5
+     - The grid has straps on M1, M2, M5, M6 and M7, so an edit that
+       notches an M5 strap passes ``[frozen]`` with only M8 and M9 in
+       ``layers``.
+     - low
+     - The project's supply-shape and macro check runs for B1 against its
+       start, with its failing case.
+     - ``make b1-frozen`` and ``make b1-frozen-bad``. Open.

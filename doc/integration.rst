@@ -184,8 +184,9 @@ expander must give the block its 18.9 mV and keep the chip's own share
 within what is left.
 For the chip analysis, take 7.72 mW for the ten macros (two accessed at
 3.06 mW and eight idle at 0.20 mW, estimates from a typical-only macro view)
-and the logic's power from the block's sign-off report, once a routed run
-reaches it.
+and the logic's power from the block's sign-off report. On the workload at
+TT the whole block draws 43.36 mW in the base (run 14), 43.37 mW in the ECO
+revision (run ECO 2e) and 39.958 mW in stepping B (run B7).
 
 
 Scan
@@ -218,8 +219,8 @@ routed databases.
 The LEF, Liberty and SDC views of each revision are also committed, under
 ``views/base`` and ``views/eco``, and each revision's sign-off holds them
 equal to a fresh build.
-Both revisions are signed off, and their committed views come from the
-signed-off layouts.
+All three revisions are signed off, and their committed views come from
+the signed-off layouts.
 The GDS, netlist and SPEF are built by ``make`` and not committed: you find
 them as ``lltx.gds``, ``lltx.v`` and ``lltx_SS.spef`` (with ``_TT`` and
 ``_FF``) under ``build/views/base`` and ``build/views/eco``.
@@ -312,6 +313,84 @@ the outline, pins and pin order to the base's final database.
    * - Scan chains
      - 8 chains of 566 or 567 flops
      - unchanged, with the N flops in the spare flops' places
+
+
+How the ECO revision is built
+=============================
+
+The ECO revision is not synthesized or placed again. Each ECO step starts
+from the routed database before it, the base's for ECO 1 and ECO 1's for
+ECO 2, and ``make eco1`` and ``make eco2`` build them in that order under
+build/eco1 and build/eco2. The RTL and bench changes are patches in eco/,
+which ``make eco-sources`` applies to a copy.
+
+The step's netlist is its start netlist with the changed logic taken from
+a resynthesis of the patched RTL (``make eco2-netlist``). ECO 2's enters
+ECO 1's netlist at three early pins of the pointer loop
+(``eco/eco2/rectify.sv``), and is proved equal to the resynthesis on the
+registers whose logic it changes.
+
+The layout patch applies the difference between the start netlist and
+the step's netlist by name, so every other cell keeps its name and
+place. A new register takes a spare flop of the MODE group, renamed in
+place, which keeps its clock leaf and scan chain. Before routing, the patch
+stage proves the patched database's netlist equal to the step's netlist
+and fails otherwise. The changed nets are then routed in a scratch session
+with every other wire held, and the route stage checks the rules around
+them in the whole block. ECO 1 holds every other net as special wiring.
+ECO 2 holds the nets within 1 um of its routes' guides as ordinary FIXED
+wiring, because the router counts no corner spacing against special wiring
+(``ECO_ROUTE_HOLD`` in eco/eco.mk). A last stage extracts the routed wires
+and swaps the LVT cells of any path that misses setup to their SLVT
+twins, which keep size and pins, so no wire changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Change at sign-off
+     - ECO 1 (commit 6ac7685)
+     - ECO 2 (run ECO 2e)
+   * - Cells added
+     - 2 (AND2, NAND2)
+     - 44, with the four N registers on renamed spare flops
+   * - Cells removed
+     - 1
+     - 17
+   * - Cells swapped to SLVT
+     - 16
+     - 0
+   * - Cells moved
+     - 0
+     - 0
+   * - Nets rerouted
+     - 6
+     - 98
+
+The outline, pins, pin order and clock tree are held by each step's
+sign-off, and its macros and 89,751 supply shapes by the frozen check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - What it does
+   * - ``make eco-sources``
+     - patched copies of the RTL and bench in build/eco1 and build/eco2
+   * - ``make eco-bench``
+     - sign-off's function checks of each ECO step
+   * - ``make eco2-netlist``
+     - each step's resynthesis and netlist, with the check against the
+       resynthesis
+   * - ``make eco1``, ``make eco2``
+     - each step's layout patch, routing, flavor swap, fill and GDS
+   * - ``make eco1-prove-bad``, ``make eco2-prove-bad``
+     - the patch proof failing on the start netlist against the step's
+       netlist
+   * - ``make eco1-frozen``, ``make eco2-frozen``
+     - macros and power grid of a step against its start database
+       (``-bad`` shows the check failing on a damaged copy)
 
 What the block needs from the arbiter
 =====================================

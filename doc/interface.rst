@@ -13,8 +13,8 @@ mode and reports status and events.
 
 This document gives what you see at the ports and registers, fully enough
 to verify the block from it.
-It describes the base revision, and Revisions gives the changes of the ECO
-revision.
+It describes the base revision, and Revisions gives the changes of the
+later revisions.
 
 
 Ports
@@ -224,7 +224,7 @@ Each reset can be asserted alone, and the table gives what it does.
        The queue, the pipeline and the replay state are cleared (window
        empty, 80 entries free, next sequence number 0, no replay), the SKP
        counter is 0, and MODE, SKP_INTERVAL and EVENTS take their reset
-       values.
+       values, as does STATUS.headroom_seen in revision B1.
        A register access waits, and the management side is unaffected.
      - The first flit is a payload flit numbered 0.
        A register access that waited is performed.
@@ -798,6 +798,10 @@ STATUS (address 3)
      - RO
      - 80
      - Free replay entries
+   * - 7
+     - reserved
+     - 0
+     - headroom_seen in revision B1 (see Revisions)
    * - 8
      - RO
      - 0
@@ -806,7 +810,7 @@ STATUS (address 3)
      - RO
      - 0
      - Next sequence number
-   * - 31:19, 7
+   * - 31:19
      - reserved
      - 0
      -
@@ -947,6 +951,23 @@ Where requests meet
    * - Replay read and write of one SRAM pair
      - Never in one cycle. The first live write after a replay follows the
        last replay read.
+   * - EVENTS write in a cycle with fewer than R entries free (revision B1)
+     - The counters are cleared, and STATUS.headroom_seen reads 1
+       afterwards. The flag is cleared and then set by the same cycle, as a
+       counter is cleared and then counts its event.
+   * - STATUS read performed at the edge that sets headroom_seen (revision
+       B1)
+     - The read returns the flag as it was before that edge, 0 if it was
+       clear, because STATUS is sampled at the edge that performs the
+       access. A read performed at a later edge returns 1 until the flag
+       is cleared.
+   * - Core reset in a cycle with fewer than R entries free (revision B1)
+     - The reset wins, and the flag is 0. It stays 0 while the core is in
+       reset.
+   * - Write of N while fewer than R entries are free (revision B1)
+     - The flag takes the new N at the same edge as the ``slot_ready`` and
+       numbering rules, so it always judges the same R as they do. Lowering
+       N does not clear a flag that is already set.
 
 
 Revisions
@@ -955,6 +976,8 @@ Revisions
 Three revisions ship: the base revision, which the rest of this document
 describes, the ECO revision, which carries both ECOs, and stepping B,
 which behaves as the ECO revision at its ports and registers.
+Revision B1 is stepping B with one status flag added, and is made in metal
+alone.
 The ECO revision is built in two steps, and each step is verified on its
 own.
 ECO 1 is applied to the base, and ECO 2 is applied to ECO 1, so the ECO
@@ -1085,6 +1108,74 @@ bring the free count back to R, and every offered slot is eventually sent.
      - ``slot_ready`` falls, and empty flits go as idle flits unless
        ``slot_ready`` is 1 at their beat 0. A flit with a waiting slot is
        still numbered while an entry is free.
+
+Revision B1, headroom flag
+--------------------------
+
+Revision B1 behaves as stepping B, and therefore as the ECO revision, in
+every respect but one.
+STATUS[7], reserved until now, becomes headroom_seen.
+It tells you whether the replay buffer has fallen short of the headroom
+since you last cleared the flag, so that you can tune N for the retimers
+of the platform.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - Bits
+     - Access
+     - Reset
+     - Field
+   * - 6:0
+     - RO
+     - 80
+     - Free replay entries
+   * - 7
+     - RO
+     - 0
+     - headroom_seen. Set when fewer than R entries were free, cleared by a
+       write to EVENTS.
+   * - 8
+     - RO
+     - 0
+     - A replay is in progress
+   * - 18:9
+     - RO
+     - 0
+     - Next sequence number
+   * - 31:19
+     - reserved
+     - 0
+     -
+
+The flag is a flop in the core domain.
+At every edge it takes a value from the cycle that the edge ends, by the
+first of these rules that applies:
+
+1. While the core is in reset, it is set to 0.
+2. If an EVENTS write is performed at that edge, it is set to 1 when fewer
+   than R entries are free in that cycle, and to 0 otherwise.
+3. If fewer than R entries are free in that cycle, it is set to 1.
+4. Otherwise it keeps its value.
+
+R is the larger of N and 2, with N the value of MODE[7:4] in that cycle,
+and the free count is the one that STATUS[6:0] reports.
+This is the comparison of the ECO 2 rules, so out of reset the flag is set
+at every edge at which the free-entry condition of ``slot_ready`` fails,
+whether or not ``slot_ready`` is 0 for another reason as well.
+Once set, the flag stays 1 whatever the free count does, until an EVENTS
+write clears it or the core is reset.
+A management reset leaves it as it is, as it leaves the EVENTS counters.
+Reads have no side effects, so reading STATUS does not clear it.
+The reset value of STATUS stays 0x0000_0050.
+
+At the ports only ``cfg_rdata[7]`` changes.
+In a read of STATUS it carries headroom_seen, where stepping B returns 0.
+It carries bit 7 of MODE, SKP_INTERVAL and EVENTS as before.
+Every other port, register and rule is as in stepping B.
+Where requests meet gives the outcome when an EVENTS write, a STATUS read,
+a core reset or a write of N meets a change of the flag.
 
 
 Latency and throughput

@@ -1,28 +1,4 @@
-# Stepping B: power recovery by threshold voltage after global routing
-#
-# Run at the end of the global routing stage (POST_GLOBAL_ROUTE_TCL), on the
-# repaired database with global routing parasitics. Each LVT logic cell or
-# flop whose pins all keep enough setup slack takes the RVT cell of the same
-# name and footprint. The RVT cells of the kit have the LVT cells' outline
-# and pins, so placement and routing are untouched. An RVT cell draws about
-# a sixth less internal power than its LVT twin (Liberty tables at TT,
-# averaged: SDFHx1 0.180 against 0.215, XNOR2x2 0.387 against 0.466,
-# BUFx2 0.267 against 0.333) and is about 27% slower at SS (NAND2x1,
-# XNOR2x2, BUFx2, INVx2 and AO22x1 at the tables' middle: 1.24 to 1.30).
-#
-# The clock network (clock gates, clock buffers, the lockup latch) and the
-# spare cells keep their cells, so the tree's insertion and balance do not
-# move. Cells are swapped in passes of falling slack. After each pass, every
-# swapped cell on a path whose setup slack falls under the swap's setup
-# bound goes back to LVT, and so does a swapped cell whose output transition
-# exceeds the repair's slew target. The setup bound is 80 ps, above the
-# estimate-to-extraction gap of setup slack measured for stepping B's plan
-# (77 ps at the 95th percentile of the endpoints near closure), so that a
-# path that the swap slows stays positive on extracted wires; the repair's
-# own margin of 60 ps is below it. A slower data path only adds hold slack,
-# and so does a slower launching flop; only a capturing flop's hold time can
-# grow, so a swapped flop that captures a path under the repair's hold
-# margin goes back too.
+# Threshold-voltage recovery after global routing
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,22 +1,4 @@
-# Stepping B: power recovery by threshold voltage on the routed database
-#
-# The swap at the end of global routing (flow/b_vt_recover.tcl) keeps
-# 80 ps of setup slack on every path it slows, measured on the global
-# route's wires, because those wires are an estimate. Here the routed
-# wires are extracted with the flow's rules (as flow/eco_vt.tcl does for
-# the ECO steps), and the LVT logic cells left over take their RVT twins
-# where every path through them keeps the setup bound below on these
-# wires. A flavor swap keeps the cell's outline and pins (the kit's LEF
-# differs only in the threshold implant layer), so no wire changes.
-#
-# Combinational cells and flops are swapped; the clock network and spare
-# cells keep their cells. A slower data path or launching flop only adds
-# hold slack, and a swapped flop that captures a path under the hold bound
-# below goes back. The stage fails if setup at SS falls under the setup
-# bound, or hold at FF below its value before or below 0, in the
-# functional mode on its own extraction, or if hold at FF in the shift
-# mode, timed in a session of its own, falls below 0.
-# Environment: VT_INPUT, VT_OUTPUT, VT_WORK.
+# Threshold-voltage recovery on the routed database
 
 source $::env(LLTX_ROOT)/flow/setup.tcl
 source $::env(LLTX_ROOT)/flow/eco_lib.tcl

@@ -1,19 +1,4 @@
-# Workload power estimate of a flow database, to judge a power change at
-# the clock tree or global routing stage before detailed routing.
-#
-# The register outputs, clock gates, macros and ports take the activity
-# that a sign-off run recorded on the workload (its activity script), by
-# name; the combinational logic and the buffers take the activity that the
-# timer propagates from them. Wires are estimated from the placement, or
-# read from a SPEF. The figure is an estimate, not sign-off's: the run
-# records give its gap to sign-off on a database that both measured.
-#
-# Settings (environment):
-#   POWER_ODB         the database
-#   POWER_ACTIVITY    activity script of a sign-off run (activity/activity.tcl)
-#   POWER_SPEF        a SPEF to read; empty or unset: placement estimate
-#   POWER_OUT         folder for the reports
-#   POWER_TOP         number of instances to list by power (default 30)
+# Workload power estimate of a flow database
 
 foreach name {POWER_ODB POWER_ACTIVITY POWER_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {

@@ -358,6 +358,18 @@ A record follows for each run that decided something.
      - 0 (router, sign-off drc)
      - 36,290 placed
      - `r20-stepping-b-threshold-voltage`_
+   * - 1.1 check
+     - make signoff from a clean clone of 23a87b1: the base, ECO 1, ECO 2
+       and stepping B from an empty build folder to GDS and release
+       sign-off, SIGNOFF PASS (30, 30, 31 and 31 checks, 20 of 20
+       recorded figures each), in 3 h 21 min
+     - +10.0 (stepping B, sign-off, SS)
+     - 0.0
+     - +13.4 (stepping B, sign-off, FF)
+     - -
+     - 0 (sign-off drc)
+     - 30,912 synthesized (stepping B)
+     - `r20-stepping-b-threshold-voltage`_
 
 .. _r01-first-placement: r01-first-placement.rst
 .. _r02-scan-enable: r02-scan-enable.rst

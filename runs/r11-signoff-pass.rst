@@ -140,3 +140,30 @@ session is a known weakness.
 
 Review item R6 (hold in both modes) closes with this run: hold passes at
 SS, TT and FF in ``func`` and ``shift`` at sign-off.
+
+Other figures
+=============
+
+The placement stage is run 13's, so the spare groups are those of run 13's
+floorplan check: 8 flops and 32 gates beside the MODE register, within
+5.7 um of it, and as many beside the pointer and ready logic, within
+2.5 um of its registers. Utilization is 47.1% at the floorplan with scan
+flops and taps (``make check-targets``). Sign-off's equivalence covers
+4,540 registers, its coverage reaches 100% of lines and branches, and its
+mutant runs catch 30 of 30 and 20 of 20. Routing leaves 0 router markers,
+opens and shorts in 859,044 um of signal wire, the deck 0 judged markers,
+and traced LVS passes. The port budgets of both modes pass sign-off's
+``sdc`` and ``constrained`` checks.
+
+Layout pictures
+===============
+
+``make pictures`` draws three pictures from this run. runs/layout.png
+shows the cells of the final database by unit: the slot input (orange)
+and packer (yellow) at the west end, the encoder's stage registers (green)
+around its XOR trees, the replay buffer (blue), the lane register
+(magenta) along the east edge, the register port (red), other logic in
+gray, the spare cells in black beside the MODE register (east) and the
+pointer and ready logic (west), and the ten SRAMs in dark gray.
+runs/routed.png shows the routed GDS on M4 to M7, and runs/congestion.png
+the congestion at global routing.

@@ -194,5 +194,5 @@ lltx_eco2 rows of runs/signoff.csv, passes 20 of 20.
 With the base's release run (SIGNOFF PASS, 30 checks, on the base rebuilt
 at commit b3d9556, whose flow this run did not change) and ECO 1's
 (SIGNOFF PASS, 30 checks, on a routed database equal by checksum to the
-one rebuilt here), both revisions are signed off, and release 1.0 is
-tagged ``v1.0``.
+one rebuilt here), both revisions are signed off. Release 1.0 is commit
+4c220e7, which records this run (the repository carries no tags).

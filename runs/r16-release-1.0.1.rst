@@ -200,10 +200,59 @@ copy, as it must.
 Run times
 =========
 
-The README's run-time table holds each step's time from these runs, with
-what ran beside it. The base's detailed routing took 5,913 s at 14
-threads with the machine otherwise idle (27 GB), against 145 minutes for
-run 14 beside other runs. ECO 1's route stage took 253 s.
+The table gives the step times of the clean rebuild at 9b22a82 and of
+the two release runs on release 1.0's build folder, on a machine of 15
+cores, with what ran beside each. The base's detailed routing took 5,913 s at 14 threads with the machine
+otherwise idle (27 GB), against 145 minutes for run 14 beside other runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - step
+     - time
+     - beside it
+   * - base synthesis to global routing (``make grt``)
+     - 25 min: synthesis 150 s, floorplan 97 s, placement 301 s,
+       legalization 99 s, clock tree 265 s, global routing 584 s
+     - the ECO stages' rerun on release 1.0's build folder (up to 4
+       threads)
+   * - base detailed routing
+     - 99 min (5,913 s)
+     - nothing
+   * - base fill, report and GDS
+     - 6 min (359 s)
+     - nothing
+   * - base views (``make views-base``)
+     - 6 min
+     - two sign-off runs of 3 cores
+   * - base release sign-off, 8 cores
+     - 25 min (1,498 s)
+     - two sign-off runs of 3 cores
+   * - own checks and worst paths
+     - 5 min
+     - two sign-off runs of 3 cores
+   * - ECO 1 synthesis, netlist, patch with proof, route, flavor swap,
+       fill and GDS
+     - 125 s, 82 s, 274 s, 253 s, 139 s and 356 s (21 min)
+     - a sign-off run of 3 cores
+   * - ECO 1 release sign-off, 8 cores
+     - 24 min (1,444 s)
+     - a sign-off run of 3 cores for its first 7 minutes
+   * - ECO 2 synthesis, netlist, patch with proof, route, flavor swap
+     - 118 s, 98 s, 248 s, 3,581 s and 115 s
+     - nothing
+   * - ECO 1 release sign-off on release 1.0's build folder, 3 cores
+     - 59 min
+     - the clean rebuild and a second sign-off run
+   * - ECO 2 release sign-off on release 1.0's build folder, 3 cores
+     - 63 min (3,775 s), after 7 min of views (``make views-eco``)
+     - the clean rebuild and a second sign-off run
+
+A whole ``make signoff`` from an empty build folder was not timed. The
+clean clone ran ``make signoff`` through ECO 1's release run (3 h 32 min)
+and was stopped to leave the machine to CI, then ran ``make signoff-eco2``
+through ECO 2's flavor swap (71 min) and was stopped in its fill stage.
 
 CI
 ==
@@ -213,6 +262,41 @@ and home, alone on the machine, passed its 9 steps in 632 s (release
 1.0's CI ran its steps one after another in 30 minutes). The critical
 path is synthesis (176 s), placement (368 s) and early sign-off (88 s);
 the three function checks, at 4 cores each, run beside the syntheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - CI step
+     - time
+     - beside it
+   * - eco-sources
+     - 0 s
+     -
+   * - function
+     - 234 s
+     - the other two function checks and the three syntheses
+   * - eco1-function
+     - 248 s
+     - as above
+   * - eco2-function
+     - 416 s
+     - as above, then the ECO netlists and the placement
+   * - synthesis
+     - 176 s
+     - the three function checks
+   * - eco-netlists
+     - 387 s
+     - the placement and the ECO 2 function check
+   * - place
+     - 368 s
+     - the ECO netlists and the ECO 2 function check
+   * - flow
+     - 54 s
+     - early sign-off and the ECO netlists
+   * - early
+     - 88 s
+     - the floorplan checks
 
 ECO 2 rebuilt
 =============

@@ -23,8 +23,11 @@ Leaf balancing printed, before the base's repair at the clock tree stage:
    Leaf balancing round 4: core mean 371.5 ps, leaves within 36.4 ps, 1 late, 3 early
    Leaf balancing: 45 delay buffers added
 
-Global routing: 363 s. Detailed routing: 1,196 s on 14 threads, no router
-violation, 849,250 um of wire. The final stage: 159 s.
+Synthesis to global routing took 14 min with the base's stages beside it:
+synthesis 76 s, floorplan 46 s, placement 132 s, legalization 53 s, clock
+tree 188 s, global routing 363 s. Detailed routing: 1,196 s on 14 threads,
+beside the base's global routing, no router violation, 849,250 um of wire.
+The final stage: 159 s.
 
 Sign-off
 ========

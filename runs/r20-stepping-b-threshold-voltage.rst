@@ -90,6 +90,7 @@ setup slack on these wires:
 
 On the same extracted wires the estimate fell from 39.392 to 39.316 mW.
 With a 25 ps bound the stage had swapped 1,836 cells and saved 0.070 mW.
+The routed swap took 4 min alone on the machine.
 
 Power by group
 ==============
@@ -145,13 +146,14 @@ The leaves' spread bound costs clock power: B4's clock network draws
 Sign-off of B6
 ==============
 
-``signoff run signoff/lltx_b.toml --record`` on B6 ended with SIGNOFF
-FAIL: 28 checks passed and one failed, the power goal, at 40.005 mW
-(0.005 mW over 40.0). The frozen footprint (outline, pins and pin order of
-the base's final database), timing, clocks, electrical, routing, DRC, LVS,
-equivalence, gate simulation, bench, coverage, mutants, IR drop and the
-latency, flit-rate and die-area goals pass. The run wrote stepping B's
-rows of runs/signoff.csv. The committed views were not yet listed as
+``signoff run signoff/lltx_b.toml --record`` on B6 (16 min at 14 cores,
+beside the routed swap's checks) ended with SIGNOFF FAIL: 28 checks passed
+and one failed, the power goal, at 40.005 mW (0.005 mW over 40.0). The
+frozen footprint (outline, pins and pin order of the base's final
+database), timing, clocks, electrical, routing, DRC, LVS, equivalence,
+gate simulation, bench, coverage, mutants, IR drop and the latency,
+flit-rate and die-area goals pass. The run wrote stepping B's rows of
+runs/signoff.csv. The committed views were not yet listed as
 ``[[rebuilt]]`` when it started, so that check had nothing to judge.
 
 .. list-table::
@@ -229,10 +231,10 @@ mode. B7's routed swap (``flow/b_vt_routed.tcl`` as committed):
 
 On B4's routed database it swapped 2,822 cells: setup 10.0 ps at SS, hold
 13.4 ps at FF in the functional mode and 16.8 ps in the shift mode, on the
-flow's extraction. The estimate on the extracted wires fell from 39.392 to
-39.269 mW (B6: 39.316). A first try that took flops but still put back
-earlier passes' cells swapped 1,775 cells and saved 0.006 mW more than B6;
-it was not routed on.
+flow's extraction, in 3 min alone on the machine. The estimate on the
+extracted wires fell from 39.392 to 39.269 mW (B6: 39.316). A first try
+that took flops but still put back earlier passes' cells swapped 1,775
+cells and saved 0.006 mW more than B6; it was not routed on.
 
 ``signoff run signoff/lltx_b.toml --record`` on B7: power 39.958 mW, under
 the goal; every other check passed, and goals failed only on the pending
@@ -295,7 +297,106 @@ What the runs decided
   B7 was built as B4's stages with the routed swap run on B4's routed
   database, the same order of steps as the committed route stage; the
   stage stamps of build/b were written for the committed commands, whose
-  only change from B4's is in comments of the clock tree scripts. A build
-  of stepping B from an empty build folder has not been made.
+  only change from B4's is in comments of the clock tree scripts. No
+  build of stepping B from an empty build folder had been made by then.
+  The first was the clean clone of 23a87b1, below.
 * B5's lighter leaves met the power goal but missed clock transition, port
   register skew and hold; its leaf settings were not kept.
+
+Release 1.1
+===========
+
+Release 1.1 is commit be08c56. ``signoff run signoff/lltx_b.toml
+--release`` on the build of run B7 (B4's stages and the routed swap, not
+a build from an empty folder) ends with SIGNOFF PASS, 31 checks, and
+``make b-checks`` and ``make b-check-floorplan`` pass. The run took
+11 min at 12 cores, with the own checks and worst paths beside it for its
+first 3 minutes.
+
+The released configurations were signed off again on a faster machine of
+the same kind, whose build folder began empty, on the working tree just
+before commit fa3fe8f. That tree differs from be08c56 in stepping B's
+scripts, views and documents only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - configuration
+     - build
+     - verdict
+   * - lltx (base)
+     - rebuilt from synthesis, with routed and final databases equal by
+       checksum to run 14's
+     - SIGNOFF PASS, 30 checks, with ``make checks`` and
+       ``make worst-paths`` passing
+   * - lltx_eco1
+     - rebuilt on that base, checksums not compared
+     - SIGNOFF PASS, 30 checks, recorded figures met
+   * - lltx_eco2
+     - rebuilt on ECO 1, checksums not compared
+     - SIGNOFF PASS, 31 checks, recorded figures met
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - step of that build
+     - time
+     - beside it
+   * - base synthesis to global routing
+     - 12 min: synthesis 72 s, floorplan 46 s, placement 134 s,
+       legalization 53 s, clock tree 138 s, global routing 323 s
+     - stepping B's stages (6 threads)
+   * - base detailed routing
+     - 46 min (2,731 s)
+     - stepping B's sign-off (6 cores) and stages
+   * - base release sign-off, 4 cores
+     - 22 min, after the views
+     - the ECO layouts and stepping B's stages
+
+CI (``.ci/run``) on commit fa3fe8f, with stepping B's synthesis,
+placement, floorplan checks and early sign-off among its steps, passed in
+477 s on the faster machine, beside a sign-off run of 6 cores.
+
+Release 1.1 from a clean clone
+==============================
+
+Release 1.1 was checked with ``make -k signoff`` from a clean clone of
+main at 23a87b1, with an empty build folder, on a machine of 15 cores. The
+run took 3 h 21 min (12,078 s) and exited 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - configuration
+     - verdict
+     - recorded figures met
+   * - lltx (base)
+     - SIGNOFF PASS, 30 checks
+     - 20 of 20
+   * - lltx_eco1
+     - SIGNOFF PASS, 30 checks
+     - 20 of 20
+   * - lltx_eco2
+     - SIGNOFF PASS, 31 checks
+     - 20 of 20
+   * - lltx_b
+     - SIGNOFF PASS, 31 checks
+     - 20 of 20
+
+``make checks``, ``make b-checks``, both worst-path lists and both frozen
+failing cases (``make eco1-frozen-bad``, ``make eco2-frozen-bad``) passed.
+The base's routed and final databases are equal by SHA-256 to run 14's.
+
+Stepping B was built from an empty folder for the first time and gave run
+B7's figures exactly. The routed swap took 2,822 cells (setup 10.0 ps at
+SS, hold 13.4 ps at FF and 16.8 ps in the shift mode), sign-off measured
+39.958 mW, +10.0 ps of setup and +13.4 ps of hold, and the committed views
+were rebuilt equal. SHA-256 of that build's databases:
+
+.. code-block:: text
+
+   5_route.odb  52c2196a135c6cc951c1b5d6cba01f2c85e8f96bc22ce21bbb8efca388353eff
+   6_final.odb  f7054e699e0245207a52f646281b9ce9bf11336c40434613ed70c80d8e2bfa2b
