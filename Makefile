@@ -201,6 +201,9 @@ include scripts/checks.mk
 # ECO revisions: patched copies of the sources
 include eco/eco.mk
 
+# Revision B1 of stepping B
+include eco/b1.mk
+
 # Function checks of the sign-off command
 
 .PHONY: bench mutants early ci signoff
@@ -236,7 +239,7 @@ VIEWS_B := build/views/b
 B_LAYOUT := build/b/flow/results/asap7/lltx/base
 
 .PHONY: views views-base views-eco views-b
-views: views-base views-eco views-b
+views: views-base views-eco views-b views-b1
 
 views-base: final
 	RESULTS_DIR=$(RESULTS) VIEW_DIR=$(VIEWS_BASE) flow/views.sh
@@ -304,10 +307,11 @@ worst-paths:
 
 # Release sign-off of every released configuration: the base with the
 # project's own checks, then each ECO step with its own check of macros and
-# supply shapes, then stepping B with the project's own checks. The release bars hold every figure to its record in
-# runs/signoff.csv and the committed views to a fresh build.
+# supply shapes, then stepping B with the project's own checks, then
+# revision B1 (eco/b1.mk). The release bars hold every figure to its record
+# in runs/signoff.csv and the committed views to a fresh build.
 .PHONY: signoff signoff-base signoff-eco1 signoff-eco2 signoff-b
-signoff: signoff-base signoff-eco1 signoff-eco2 signoff-b
+signoff: signoff-base signoff-eco1 signoff-eco2 signoff-b signoff-b1
 
 signoff-base: final views-base
 	@mkdir -p build

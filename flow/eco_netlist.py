@@ -42,7 +42,7 @@ def identifier(text):
 
 def read_liberty(platform, stop):
     # Read the cell functions and pin directions of the kit's SS Liberty
-    paths = sorted(glob.glob(f"{platform}/lib/NLDM/asap7sc7p5t_*_[LS]*VT_SS_nldm_*.lib*"))
+    paths = sorted(glob.glob(f"{platform}/lib/NLDM/asap7sc7p5t_*_[LSR]*VT_SS_nldm_*.lib*"))
     if not paths:
         stop(f"no Liberty found in {platform}/lib/NLDM")
     functions, directions = {}, {}

@@ -37,18 +37,19 @@ passed_step() {
 }
 
 # Patched sources of the ECO steps, which later steps read
-step eco-sources make eco-sources
+step eco-sources make eco-sources b1-sources
 
-# Function checks of each revision beside the three syntheses. Four cores
-# for each sign-off run and one for each synthesis fill the 15 cores.
+# Function checks of each revision beside the syntheses
 step function signoff run signoff/lltx.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci &
 if passed_step eco-sources; then
     step eco1-function signoff run signoff/lltx_eco1.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco1 &
     step eco2-function signoff run signoff/lltx_eco2.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco2 &
-    step synthesis make -j 4 synth eco1-synth eco2-synth b-synth
+    step b1-function signoff run signoff/lltx_b1.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci-b1 &
+    step synthesis make -j 4 synth eco1-synth eco2-synth b-synth b1-synth
 else
     skip eco1-function eco-sources
     skip eco2-function eco-sources
+    skip b1-function eco-sources
     skip synthesis eco-sources
 fi
 
@@ -56,7 +57,7 @@ fi
 # placed database's checks and early sign-off side by side. Stepping B's
 # function checks are the ECO revision's, which run above.
 if passed_step synthesis; then
-    step eco-netlists make eco-netlist-check-bad eco1-prove-bad eco2-prove-bad eco2-netlist-prove-bad &
+    step eco-netlists make eco-netlist-check-bad eco1-prove-bad eco2-prove-bad eco2-netlist-prove-bad b1-netlist-prove-bad &
     step b-place make b-place &
     b_place=$!
     step place make place
@@ -87,7 +88,7 @@ passed=0
 failed=0
 failures=()
 echo "CI steps:"
-for name in eco-sources function eco1-function eco2-function synthesis eco-netlists place flow early b-place b-floorplan b-early; do
+for name in eco-sources function eco1-function eco2-function b1-function synthesis eco-netlists place flow early b-place b-floorplan b-early; do
     status=$(cat "$logs/$name.status" 2>/dev/null || echo FAILED)
     printf '  %-14s %-7s %5s s\n' "$name" "$status" "$(cat "$logs/$name.seconds" 2>/dev/null || echo -)"
     if [ "$status" = passed ]; then

@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF files for a DEF, technology first")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--layers", default="", help="comma-separated layer numbers to show; all if empty")
+    parser.add_argument("--window", default="", help="x0,y0,x1,y1 in um to draw; the whole layout if empty")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "KLayout")
@@ -44,6 +45,9 @@ def main():
 
     # Draw and save
     view.zoom_fit()
+    if args.window:
+        x0, y0, x1, y1 = (float(value) for value in args.window.split(","))
+        view.zoom_box(db.DBox(x0, y0, x1, y1))
     box = view.box()
     height = int(args.width * box.height() / box.width())
     view.save_image(args.png, args.width, height)
