@@ -277,7 +277,7 @@ Revision B1
 
 The first plan for revision B1 put the headroom_seen flag in EVENTS[24].
 Its review found the five faults below, and the plan carries every fix.
-No B1 layout or B1 testbench run exists yet, so every cover is open.
+The covers below were run on revision B1 (run B1).
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +302,7 @@ No B1 layout or B1 testbench run exists yet, so every cover is open.
        exist for bit 7 of MODE, SKP_INTERVAL and EVENTS.
      - B1 testbench reads of STATUS[7] after every set and clear case.
        Sign-off equivalence, and the port timing of ``cfg_rdata[7]``.
-       Open.
+       All pass in run B1.
    * - G2
      - The start was whatever ``make b-final`` builds, which was never
        shown to be run B7's layout. Run B7 ran the routed swap on B4's
@@ -315,7 +315,8 @@ No B1 layout or B1 testbench run exists yet, so every cover is open.
      - The start is run B7's layout. The rebuilt final database is shown
        equal to run B7's by checksum before the change is applied.
      - The start checksum in the B1 run record, and the clean-clone check
-       of release 1.1. Open.
+       of release 1.1. ``make b1-start`` found the rebuilt final database
+       equal to run B7's.
    * - G3
      - The comparison taps nets that feed the pointer loop's take count.
        At SS an x1 driver slows by about 7.3 ps a femtofarad, so a BUFx2
@@ -328,7 +329,8 @@ No B1 layout or B1 testbench run exists yet, so every cover is open.
        least 20 ps. Otherwise the change is reported as needing a
        base-layer stepping.
      - The B1 run record's table of tapped nets with their slack before
-       and after, and B1's sign-off timing. Open.
+       and after, and B1's sign-off timing. Every tapped net kept over
+       100 ps of setup slack at SS.
    * - G4
      - A spare flop renamed to the flag's register name shows under
        ``base_layers`` and ``clock_tree`` as one cell removed and one
@@ -338,7 +340,8 @@ No B1 layout or B1 testbench run exists yet, so every cover is open.
      - ``except`` lists each renamed flop by both names, as ECO 2 listed
        eight names for its four flops.
      - B1 sign-off frozen, with ``cells_added`` and ``cells_removed`` 0
-       outside the listed names. Open.
+       outside the listed names. Run B1 counted 1 and 1, the two names of
+       the renamed flop.
    * - G5
      - The grid has straps on M1, M2, M5, M6 and M7, so an edit that
        notches an M5 strap passes ``[frozen]`` with only M8 and M9 in
@@ -346,4 +349,5 @@ No B1 layout or B1 testbench run exists yet, so every cover is open.
      - low
      - The project's supply-shape and macro check runs for B1 against its
        start, with its failing case.
-     - ``make b1-frozen`` and ``make b1-frozen-bad``. Open.
+     - ``make b1-frozen`` and ``make b1-frozen-bad``, both as expected in
+       run B1.

@@ -186,7 +186,8 @@ For the chip analysis, take 7.72 mW for the ten macros (two accessed at
 3.06 mW and eight idle at 0.20 mW, estimates from a typical-only macro view)
 and the logic's power from the block's sign-off report. On the workload at
 TT the whole block draws 43.36 mW in the base (run 14), 43.37 mW in the ECO
-revision (run ECO 2e) and 39.958 mW in stepping B (run B7).
+revision (run ECO 2e), 39.958 mW in stepping B (run B7) and 39.958 mW in
+revision B1 (run B1).
 
 
 Scan
@@ -219,7 +220,7 @@ routed databases.
 The LEF, Liberty and SDC views of each revision are also committed, under
 ``views/base`` and ``views/eco``, and each revision's sign-off holds them
 equal to a fresh build.
-All three revisions are signed off, and their committed views come from
+All four revisions are signed off, and their committed views come from
 the signed-off layouts.
 The GDS, netlist and SPEF are built by ``make`` and not committed: you find
 them as ``lltx.gds``, ``lltx.v`` and ``lltx_SS.spef`` (with ``_TT`` and
@@ -228,6 +229,9 @@ Stepping B's views (``make views-b``) are committed under ``views/b`` from
 run B7, and its sign-off holds them equal to a fresh build. Its netlist
 holds RVT cells beside LVT and SLVT ones, so a chip's timing of the netlist
 and SPEF reads the kit's RVT Liberty as well.
+Revision B1's views (``make views-b1``) are committed under ``views/b1``
+from run B1. Its LEF and SDC equal stepping B's, and its Liberty differs
+from stepping B's only in a few arc values of the register port.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +269,8 @@ and SPEF reads the kit's RVT Liberty as well.
 Revisions
 =========
 
-Three revisions ship: the base, the ECO revision and stepping B (release 1.1).
+Four revisions ship: the base, the ECO revision, stepping B (release 1.1)
+and revision B1 (release 1.2).
 The base revision is the block as signed off before the ECOs.
 The ECO revision carries ECO 1, the split-slot rule, and ECO 2, the replay
 headroom field N, built in that order on the base's routed database.
@@ -281,6 +286,13 @@ difference is inside: a new placement, clock tree and routing, and most
 cells in their RVT flavor, which draw less power (39.96 mW on the workload
 at TT in run B7, against 43.37 mW for the ECO revision). Its sign-off holds
 the outline, pins and pin order to the base's final database.
+Revision B1 is stepping B with the headroom flag in STATUS[7]. It is
+made in metal alone on stepping B's routed database, so it has stepping
+B's cells, places, clock tree, outline, pins, power grid and threshold
+implants, and differs from stepping B's masks only in wires and vias on M2
+to M6. At the ports only ``cfg_rdata[7]`` changes, which carries the flag
+in a read of STATUS. A chip built for stepping B takes revision B1 in the
+same place and with the same chip routing.
 
 .. list-table::
    :header-rows: 1

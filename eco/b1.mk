@@ -121,3 +121,11 @@ signoff-b1: b1-frozen-bad b1-prove-bad views-b1
 	  $(MAKE) --no-print-directory b1-checks || status=1; \
 	  $(MAKE) --no-print-directory b1-worst-paths || status=1; \
 	  exit $$status
+
+# Picture of the changed area for the run record
+.PHONY: b1-picture
+b1-picture: b1-final
+	cd scripts && python3 change_image.py ../$(B1_LAYOUT)/6_final.odb ../runs/b1-change.png --window 186,44,236,66 \
+	  --nets ../$(B1_LAYOUT)/nets.txt --width 1000 \
+	  --used 'spare_mode_oai22x1_2,spare_mode_invx1_3,spare_mode_nor2x1_3,spare_mode_oai22x1_3,u_cfg_regs.headroom_seen$$_SDFFE_PN0P_' \
+	  --pins 'u_cfg_regs.ack_rdata[7]$$_SDFF_PP0_'

@@ -370,6 +370,17 @@ A record follows for each run that decided something.
      - 0 (sign-off drc)
      - 30,912 synthesized (stepping B)
      - `r20-stepping-b-threshold-voltage`_
+   * - B1
+     - revision B1 on run B7's final database: spare cells connected,
+       16 nets rerouted with every other wire held, to GDS; sign-off with
+       record: SIGNOFF PASS, power 39.958 mW
+     - +10.0 (sign-off, SS)
+     - 0.0
+     - +13.4 (sign-off, FF)
+     - -
+     - 0 (router, sign-off drc)
+     - 36,290 placed, none added or moved
+     - `r21-revision-b1`_
 
 .. _r01-first-placement: r01-first-placement.rst
 .. _r02-scan-enable: r02-scan-enable.rst
@@ -391,3 +402,4 @@ A record follows for each run that decided something.
 .. _r18-stepping-b-clock-tree: r18-stepping-b-clock-tree.rst
 .. _r19-stepping-b-run-b2: r19-stepping-b-run-b2.rst
 .. _r20-stepping-b-threshold-voltage: r20-stepping-b-threshold-voltage.rst
+.. _r21-revision-b1: r21-revision-b1.rst

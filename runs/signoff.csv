@@ -35,6 +35,24 @@ lltx_b,setup_slack_ns,0.010002
 lltx_b,synth_cells,30912
 lltx_b,timed_endpoints,24662
 lltx_b,wire_length_um,851787
+lltx_b1,bench_cycles,4398
+lltx_b1,bench_flit_cycles,4
+lltx_b1,bench_latency_cycles,8
+lltx_b1,bench_workload_end_ns,3917.4
+lltx_b1,bench_workload_start_ns,153.4
+lltx_b1,cell_area_um2,5557.87
+lltx_b1,core_area_um2,43584.7
+lltx_b1,die_area_um2,44510.3
+lltx_b1,excepted_endpoints,160
+lltx_b1,exceptions,18
+lltx_b1,hold_slack_ns,0.01338
+lltx_b1,max_delays_ns,10.941
+lltx_b1,period_ns,0.941
+lltx_b1,power_mw,39.9577
+lltx_b1,setup_slack_ns,0.010002
+lltx_b1,synth_cells,30917
+lltx_b1,timed_endpoints,24664
+lltx_b1,wire_length_um,851897
 lltx_eco1,bench_cycles,4398
 lltx_eco1,bench_flit_cycles,4
 lltx_eco1,bench_latency_cycles,8

@@ -59,13 +59,13 @@
       "+test=skp,sparse,split",
       "+test=acknak,replay",
       "+test=full,reset,reset_sweep",
-      "+test=regs,headroom_reset",
+      "+test=regs,headroom_reset,seen_reset",
       "+test=full_load,nak_next,few_free +headroom=1",
       "+test=few_free,split,full +headroom=2",
-      "+test=headroom_hold",
+      "+test=headroom_hold,seen_threshold",
       "+test=headroom_raise",
       "+test=headroom_late,headroom_full",
-      "+test=headroom_replay"
+      "+test=headroom_replay,seen_clear,seen_mode"
     ]
   },
   "spec": "doc/interface.rst",
