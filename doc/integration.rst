@@ -404,6 +404,31 @@ sign-off, and its macros and 89,751 supply shapes by the frozen check.
      - macros and power grid of a step against its start database
        (``-bad`` shows the check failing on a damaged copy)
 
+Revision B1 is built by ``make b1`` from stepping B's final database,
+whose checksum the first stage compares with run B7's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - What it does
+   * - ``make b1-sources``, ``make b1-bench``
+     - B1's patched copy of the RTL and bench in build/b1, and sign-off's
+       function checks on it
+   * - ``make b1-bench-bad``
+     - B1's bench on the RTL before the change, failing on the flag
+   * - ``make b1-netlist``
+     - the resynthesis of B1's RTL and the step netlist, checked against
+       it (``make b1-netlist-prove-bad`` shows the proof failing)
+   * - ``make b1-patch``, ``make b1-route``, ``make b1-final``
+     - the patch on the spare cells with its proof (``make b1-prove-bad``
+       shows it failing), the routing of the changed nets, and the final
+       database and GDS
+   * - ``make b1-frozen``
+     - macros and power grid against stepping B's final database
+       (``-bad`` shows the check failing on a damaged copy)
+
 What the block needs from the arbiter
 =====================================
 

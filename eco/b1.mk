@@ -15,6 +15,22 @@ build/b1/sources.done: build/eco2/sources.done
 b1-bench: b1-sources
 	signoff run signoff/lltx_b1.toml --only lock,design,bench,coverage,mutants --out build/signoff-b1-bench -v
 
+# Show that B1's bench fails on the RTL before the change, whose STATUS[7]
+# reads 0: the bench of B1's sources on the ECO revision's RTL, in a
+# configuration of its own under build/b1-bench-bad
+.PHONY: b1-bench-bad
+b1-bench-bad: b1-sources
+	@python3 flow/b1_bench_bad.py eco/b1/design.json signoff/lltx_b1.toml build/b1-bench-bad
+	@if cmp -s build/b1/rtl/cfg_regs.sv build/eco2/rtl/cfg_regs.sv; then echo "eco: b1: the RTL before the change equals B1's"; exit 1; fi
+	@if signoff run build/b1-bench-bad/lltx.toml --only design,bench --out build/signoff-b1-bench-bad -j 4 -v > build/b1-bench-bad/signoff.log 2>&1; then \
+	  tail -20 build/b1-bench-bad/signoff.log; echo "eco: b1: B1's bench passed the RTL before the change"; exit 1; \
+	elif ! grep -q "fail run/.*STATUS headroom_seen" build/b1-bench-bad/signoff.log; then \
+	  tail -40 build/b1-bench-bad/signoff.log; echo "eco: b1: B1's bench failed, but not on the flag"; exit 1; \
+	else \
+	  grep -c "fail run/.*STATUS headroom_seen" build/b1-bench-bad/signoff.log | sed 's/^/eco: b1: runs failing on the flag: /'; \
+	  echo "eco: b1: B1's bench fails on the RTL before the change, as it must"; \
+	fi
+
 # Resynthesis of B1's RTL with stepping B's flow settings
 .PHONY: b1-synth
 b1-synth: b1-sources

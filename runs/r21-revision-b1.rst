@@ -325,6 +325,13 @@ and 20 of 20. The bench checks STATUS[7] exactly in every STATUS read of
 its runs, with the flag's cases added to existing runs (``seen_reset``,
 ``seen_threshold``, ``seen_clear`` and ``seen_mode``).
 
+``make b1-bench-bad`` runs B1's bench on the RTL before the change, whose
+STATUS[7] reads 0 (the ECO revision's RTL, which stepping B implements).
+Eight of the twelve bench runs fail there, each at its first STATUS read
+that expects the flag set; the workload, PHY-drop, SKP and acknowledgment
+runs pass, as none of their STATUS reads expects the flag set. The check
+is in CI.
+
 Not done
 ========
 

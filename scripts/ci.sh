@@ -45,11 +45,13 @@ if passed_step eco-sources; then
     step eco1-function signoff run signoff/lltx_eco1.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco1 &
     step eco2-function signoff run signoff/lltx_eco2.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco2 &
     step b1-function signoff run signoff/lltx_b1.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci-b1 &
+    step b1-bench-bad make b1-bench-bad &
     step synthesis make -j 4 synth eco1-synth eco2-synth b-synth b1-synth
 else
     skip eco1-function eco-sources
     skip eco2-function eco-sources
     skip b1-function eco-sources
+    skip b1-bench-bad eco-sources
     skip synthesis eco-sources
 fi
 
@@ -88,7 +90,7 @@ passed=0
 failed=0
 failures=()
 echo "CI steps:"
-for name in eco-sources function eco1-function eco2-function b1-function synthesis eco-netlists place flow early b-place b-floorplan b-early; do
+for name in eco-sources function eco1-function eco2-function b1-function b1-bench-bad synthesis eco-netlists place flow early b-place b-floorplan b-early; do
     status=$(cat "$logs/$name.status" 2>/dev/null || echo FAILED)
     printf '  %-14s %-7s %5s s\n' "$name" "$status" "$(cat "$logs/$name.seconds" 2>/dev/null || echo -)"
     if [ "$status" = passed ]; then

@@ -48,7 +48,7 @@ All four revisions are signed off, and nothing is pending. The figures above com
 The repository carries no tags, so each release is named by its commit.
 
 | Release | Commit | Content | Sign-off |
-|---|---|---|---|---|
+|---|---|---|---|
 | 1.0 | 4c220e7 | base (run 14) and ECO revision (run ECO 2e), with netlist views | base, ECO 1, ECO 2: SIGNOFF PASS, release runs 30, 30 and 31 checks |
 | 1.0.1 | 1db7c18 | the layouts of 1.0, equal by checksum, with corrected hand-off views and scripts | release runs at 9b22a82, base and ECO 1 rebuilt from an empty folder: SIGNOFF PASS, 30, 30 and 31 checks |
 | 1.1 | be08c56 | 1.0.1 and stepping B (run B7) | stepping B: SIGNOFF PASS, 31 checks. Base, ECO 1, ECO 2 again: 30, 30 and 31 |
@@ -66,7 +66,7 @@ The flow needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Ope
 ## Building
 
 | Command | What it does |
-|---|---|---|
+|---|---|
 | `make bench`, `make mutants` | sign-off's design and testbench checks on the RTL, and with mutants |
 | `make model` | reference model self-check and both Murphi models, outside CI |
 | `make place`, `make grt`, `make final` | the base's flow: synthesis to global placement, clock tree and global routing, detailed routing to GDS |
@@ -85,7 +85,7 @@ The flow runs on 8 threads, detailed routing on 14, the ECO route stage on 12 an
 The block is flat, so no flat-timing script stands beside sign-off.
 
 The test command that CI runs is `make ci`.
-It runs sign-off's function checks with coverage and mutants, the syntheses, the ECO netlist checks, and the placements of the base and stepping B with their floorplan and scan checks and `signoff run --early`. Each step logs to build/ci.
+It runs sign-off's function checks with coverage and mutants, the syntheses, the failing case of B1's bench, the ECO netlist checks, and the placements of the base and stepping B with their floorplan and scan checks and `signoff run --early`. Each step logs to build/ci.
 
 ## Known weaknesses
 
@@ -101,7 +101,7 @@ It runs sign-off's function checks with coverage and mutants, the syntheses, the
 ## Documents
 
 | Document | Content |
-|---|---|---|
+|---|---|
 | [Gurla-LLTX Interface](doc/interface.rst) | ports, flit format, CRC and FEC, replay rules and registers |
 | [Gurla-LLTX Plan](doc/plan.rst) | units, pipeline, clocks, floorplan, power and budgets |
 | [Gurla-LLTX Integration Notes](doc/integration.rst) | placement, timing, views, revisions and ECO steps |
