@@ -329,7 +329,9 @@ signoff-eco2: eco2-frozen-bad views-eco
 	signoff run signoff/lltx_eco2.toml --release -j $(NUM_CORES) -v > build/signoff-eco2.log 2>&1; status=$$?; \
 	  tail -40 build/signoff-eco2.log; exit $$status
 
-signoff-b: views-b
+# Stepping B's frozen outline, pins and pin order are the base's final
+# database's, which must be built first
+signoff-b: views-b final
 	signoff run signoff/lltx_b.toml --release -j $(NUM_CORES) -v > build/signoff-b.log 2>&1; status=$$?; \
 	  tail -40 build/signoff-b.log; \
 	  $(MAKE) --no-print-directory b-checks || status=1; \
