@@ -36,6 +36,21 @@ passed_step() {
     [ "$(cat "$logs/$1.status" 2>/dev/null)" = passed ]
 }
 
+# Make each target in a make of its own, side by side, and fail if any
+# fails. The syntheses call the flow's make, which under one make -j runs
+# its own steps in parallel and can start a step before the file it reads.
+each() {
+    local pids=() status=0
+    for target in "$@"; do
+        make "$target" &
+        pids+=($!)
+    done
+    for pid in "${pids[@]}"; do
+        wait "$pid" || status=1
+    done
+    return $status
+}
+
 # Patched sources of the ECO steps, which later steps read
 step eco-sources make eco-sources b1-sources
 
@@ -46,7 +61,7 @@ if passed_step eco-sources; then
     step eco2-function signoff run signoff/lltx_eco2.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco2 &
     step b1-function signoff run signoff/lltx_b1.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci-b1 &
     step b1-bench-bad make b1-bench-bad &
-    step synthesis make -j 4 synth eco1-synth eco2-synth b-synth b1-synth
+    step synthesis each synth eco1-synth eco2-synth b-synth b1-synth
 else
     skip eco1-function eco-sources
     skip eco2-function eco-sources
