@@ -316,7 +316,9 @@ The covers below were run on revision B1 (run B1).
        equal to run B7's by checksum before the change is applied.
      - The start checksum in the B1 run record, and the clean-clone check
        of release 1.1. ``make b1-start`` found the rebuilt final database
-       equal to run B7's.
+       equal to run B7's on the earlier machine, and refused the one of
+       the 1.2 rebuild, which differs by checksum (record "Release 1.2
+       rebuild"); B1 stays unbuilt there.
    * - G3
      - The comparison taps nets that feed the pointer loop's take count.
        At SS an x1 driver slows by about 7.3 ps a femtofarad, so a BUFx2

@@ -381,6 +381,20 @@ A record follows for each run that decided something.
      - 0 (router, sign-off drc)
      - 36,290 placed, none added or moved
      - `r21-revision-b1`_
+   * - 1.2 rebuild
+     - every configuration from an empty build folder on the current
+       machine at 3e5c951: base, ECO 1 and ECO 2 equal by checksum to their
+       released databases; stepping B differs from run B7's by checksum
+       with every recorded figure met and its views rebuilt equal; B1's
+       start refused, B1 not built; release runs of the base, ECO 1, ECO 2
+       and stepping B SIGNOFF PASS (30, 30, 31 and 31 checks)
+     - +10.0 (stepping B, sign-off, SS)
+     - 0.0
+     - +13.4 (stepping B, sign-off, FF)
+     - -
+     - 0 (sign-off drc)
+     - 30,912 synthesized (stepping B)
+     - `r22-release-1.2-rebuild`_
 
 .. _r01-first-placement: r01-first-placement.rst
 .. _r02-scan-enable: r02-scan-enable.rst
@@ -403,3 +417,4 @@ A record follows for each run that decided something.
 .. _r19-stepping-b-run-b2: r19-stepping-b-run-b2.rst
 .. _r20-stepping-b-threshold-voltage: r20-stepping-b-threshold-voltage.rst
 .. _r21-revision-b1: r21-revision-b1.rst
+.. _r22-release-1.2-rebuild: r22-release-1.2-rebuild.rst

@@ -41,7 +41,7 @@ Each column holds the sign-off figures of one revision, from the run in its head
 
 ## Status
 
-All four revisions are signed off, and nothing is pending. The figures above come from run 14 (flow of commit a0778e6), run ECO 2e (flow of commit 8ddf029), run B7 (commit be08c56) and run B1 (the flow of commit 754a5e2), and runs/signoff.csv records them. Every release run since has met them. `make signoff` from a clean clone of 23a87b1 built stepping B from an empty folder for the first time, and B1's start was rebuilt on this flow equal by checksum to run B7's final database. RTL freeze is declared, and the two RTL changes since came from findings R9 and R10 of the [Gurla-LLTX Design Review](doc/design_review.rst). What stays open is listed under known weaknesses.
+All four revisions are signed off; the figures above come from run 14 (flow of commit a0778e6), run ECO 2e (flow of commit 8ddf029), run B7 (commit be08c56) and run B1 (the flow of commit 754a5e2), and runs/signoff.csv records them. Release 1.2, which adds B1, is not declared. On the current machine every released configuration was built again from an empty folder (the 1.2 rebuild, at 3e5c951): the base, ECO 1 and ECO 2 came out equal by checksum to their released databases and passed their release runs, and stepping B passed its release run with all 20 recorded figures and rebuilt its committed views byte-equal, but its final database differs from run B7's by checksum, although a second build here repeats it exactly. B1's first stage therefore refuses it as a start, and B1's release run was not made; the record "Release 1.2 rebuild" gives what was compared and what stays open. RTL freeze is declared, and the two RTL changes since came from findings R9 and R10 of the [Gurla-LLTX Design Review](doc/design_review.rst). What stays open is listed under known weaknesses.
 
 ## Releases
 
@@ -53,8 +53,9 @@ The repository carries no tags, so each release is named by its commit.
 | 1.0.1 | 1db7c18 | the layouts of 1.0, equal by checksum, with corrected hand-off views and scripts | release runs at 9b22a82, base and ECO 1 rebuilt from an empty folder: SIGNOFF PASS, 30, 30 and 31 checks |
 | 1.1 | be08c56 | 1.0.1 and stepping B (run B7) | stepping B: SIGNOFF PASS, 31 checks. Base, ECO 1, ECO 2 again: 30, 30 and 31 |
 | 1.1 check | 23a87b1 | make signoff from a clean clone of 23a87b1 | SIGNOFF PASS on all four, 30, 30, 31 and 31 checks, 20 of 20 recorded figures each, 3 h 21 min |
+| 1.2 | not declared | 1.1 and revision B1 (run B1) | B1's release run waits for a stepping B start equal to run B7's; in the 1.2 rebuild at 3e5c951 the base, ECO 1, ECO 2 and stepping B passed their release runs (30, 30, 31 and 31 checks, 20 of 20 recorded figures each) |
 
-The run records give each release run: 1.0 in "ECO 2 routed against ordinary held wiring", 1.0.1 in "Release 1.0.1: hand-off corrections", and 1.1 and its check in "Stepping B, runs B3 to B7: threshold voltage recovery".
+The run records give each release run: 1.0 in "ECO 2 routed against ordinary held wiring", 1.0.1 in "Release 1.0.1: hand-off corrections", and 1.1 and its check in "Stepping B, runs B3 to B7: threshold voltage recovery", and the 1.2 rebuild in "Release 1.2 rebuild".
 
 ## Tools
 
@@ -97,6 +98,8 @@ It runs sign-off's function checks with coverage and mutants, the syntheses, the
 - The SRAM has a typical-only timing view and no layout, so its timing at SS and FF and the macro power are estimates.
 - B1's patch routes each touched net again whole, so a 12-pin copy of the core reset has new wires along its whole length.
 - B1's taps were found by random simulation, which accepted one wrong net that only the step netlist's proof rejected.
+- Stepping B built on the current machine differs from run B7's final database by checksum, in bytes that no recorded figure, view or picture shows; where it first differs is not known, since run B7's stage checksums were not recorded.
+- Two detailed routes at once do not fit in 47 GiB: run `make signoff` serially, as it is written.
 
 ## Documents
 
