@@ -111,8 +111,8 @@ A cover whose run still misses is marked open.
        added to each, the IR analysis carries about 60 mW of macro power
        against the specified 7.6 mW.
      - medium
-     - Each pair's macro clock is gated by its access, and the sign-off
-       limits add only 0.07 mW to every macro.
+     - Each pair's macro clock is gated by its access outside a core
+       reset, and the sign-off limits add only 0.07 mW to every macro.
      - Sign-off power and IR of run 12's routed block: 43.08 mW at TT on
        the workload, with the macros' Liberty power and the limits' 0.07 mW
        each, and a static drop of 0.79% on VDD and 0.73% on VSS (limit 3%).
@@ -138,9 +138,9 @@ A cover whose run still misses is marked open.
        the next flit and reaches the lanes 10 cycles after acceptance.
      - high
      - ``slot_ready`` needs two free entries (R in ECO 2), the count at
-       which empty flits are still numbered, so no accepted slot waits for
-       an idle flit and the latency bound needs no exception for few free
-       entries.
+       which empty flits are still numbered, so a slot accepted at an edge
+       that builds beat 0 never waits for an idle flit, and the latency
+       bound needs no exception for few free entries.
      - Reference model stress with Ack round trips of 4 to 900 cycles:
        2,241,822 slots over three seeds, worst 8 cycles, and 10 with the
        old rule (``make model`` repeats 300,000 cycles of each).

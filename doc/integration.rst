@@ -97,10 +97,12 @@ The outputs are defined from then on, so until four cycles of reset have
 passed you must not rely on ``slot_ready``, ``lane_valid``, ``lane_skp``
 or ``cfg_ack``.
 
-A core reset restarts the sequence numbers at 0 and empties the replay
-buffer.
-The receive link layer at the far end must therefore restart its expected
-sequence number whenever ``rst_n`` is asserted.
+A core reset restarts the sequence numbers at 0, empties the replay buffer
+and cuts the flit on the lanes, whose remaining beats are never sent, so
+the first beat with ``lane_valid`` after it is beat 0 of payload flit 0.
+Whenever ``rst_n`` is asserted, the PHY adapter must therefore restart its
+flit framing and the far end its receiver, which includes the expected
+sequence number of its receive link layer.
 
 
 Port timing
@@ -166,8 +168,12 @@ Each input is driven by a ``BUFx2_ASAP7_75t_L`` and each output drives
      - 4 ns (40%)
      - 5.97 ns
 
-Every input is registered next to its pin and every output comes from a
-flop next to its pin, so no path runs through the block from port to port.
+Every input but ``slot_valid`` is registered next to its pin, and every
+output comes from a flop next to its pin, so no path runs through the block
+from port to port.
+``slot_valid`` is ANDed with ``slot_ready``, counted and compared with the
+queue occupancy to form the next ``slot_ready`` in the cycle it arrives,
+and that path is timed with the 330 ps outside delay of the table.
 
 
 Power
@@ -182,9 +188,13 @@ its own grid.
 The chip grid's drop up to the pins adds to this, so your IR budget for the
 expander must give the block its 18.9 mV and keep the chip's own share
 within what is left.
-For the chip analysis, take 7.72 mW for the ten macros (two accessed at
-3.06 mW and eight idle at 0.20 mW, estimates from a typical-only macro view)
-and the logic's power from the block's sign-off report. On the workload at
+For the chip analysis of operation, take 7.72 mW for the ten macros (two
+accessed at 3.06 mW and eight idle at 0.20 mW, estimates from a
+typical-only macro view) and the logic's power from the block's sign-off
+report.
+A core reset opens every clock gate, so in a held core reset all ten macros
+are clocked with their chip enable low, 30.6 mW by the same estimates; take
+that figure for the chip's analysis of that state. On the workload at
 TT the whole block draws 43.36 mW in the base (run 14), 43.37 mW in the ECO
 revision (run ECO 2e), 39.958 mW in stepping B (run B7) and 39.958 mW in
 revision B1 (run B1).

@@ -182,9 +182,12 @@ Ports
      - south
      - Scan chain outputs
 
-Every input other than the clocks, resets and scan ports is registered in a
-flop next to its pin before any logic, and every output comes straight from
-a flop.
+Every input other than the clocks, resets, scan ports and ``slot_valid`` is
+registered in a flop next to its pin before any logic, and every output
+comes straight from a flop.
+``slot_valid`` is ANDed with ``slot_ready``, counted and compared with the
+queue occupancy to form the next ``slot_ready`` in the cycle it arrives, so
+it has logic before its flops, and no path runs from it to an output.
 An Ack, a Nak or a change of ``phy_ready`` therefore acts one cycle after
 the edge that samples it.
 In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0, because the
@@ -202,8 +205,9 @@ In scan shift both clocks run at 10 ns.
 
 Both resets are asynchronous at their pins and active low.
 Each is synchronized by two flops on the clock it resets, so both its
-assertion and its release take effect two to three cycles of that clock
-after the pin changes, and every flop resets synchronously.
+assertion and its release take effect at the third edge of that clock
+after the pin changes, or at the fourth if the first synchronizer flop goes
+metastable, and every flop resets synchronously.
 ``mgmt_rst_n`` is synchronized twice, once on ``mgmt_clk`` for the
 management side and once on ``clk`` for the core side of the register
 handshake.
@@ -221,6 +225,10 @@ Each reset can be asserted alone, and the table gives what it does.
      - ``slot_ready`` is 0 and no slot is accepted.
        ``lane_valid`` and ``lane_skp`` are 0.
        Acks and Naks are ignored and not counted.
+       ``phy_ready``, ``ack_valid`` and ``nak_valid`` sampled at an edge at
+       which the core is in reset are ignored.
+       The flit on the lanes is cut at the edge at which the reset acts, and
+       its remaining beats are never sent.
        The queue, the pipeline and the replay state are cleared (window
        empty, 80 entries free, next sequence number 0, no replay), the SKP
        counter is 0, and MODE, SKP_INTERVAL and EVENTS take their reset
@@ -233,7 +241,7 @@ Each reset can be asserted alone, and the table gives what it does.
        The registers keep their values, and slot, lane, Ack and Nak traffic
        is unaffected.
      - A request is served from the first ``mgmt_clk`` cycle, because the
-       core side leaves reset within three ``clk`` cycles, long before the
+       core side leaves reset within four ``clk`` cycles, long before the
        management side.
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -274,8 +282,8 @@ cycle that the edge ends, and to 0 otherwise:
 
 * the core is not in reset,
 * MODE.slot_enable is 1,
-* no replay is in progress (from the acceptance of a Nak to the end of its
-  replay),
+* no replay is in progress (from the edge at which a Nak acts to the edge
+  that loads the last replayed beat),
 * the slots in the queue and in the input register, counted as the edge
   leaves them, number at most 6 (this counts the group accepted at that
   edge and the slots taken into the beat built at that edge),
@@ -284,7 +292,9 @@ cycle that the edge ends, and to 0 otherwise:
 The queue holds 10 slots.
 With this rule no accepted slot is ever lost, including when
 ``phy_ready`` or a SKP ordered set stops the pipeline.
-While the pipeline advances, no accepted slot waits more than one beat.
+While the pipeline advances, an accepted slot waits at most two beats.
+It waits two only when ``slot_ready`` rose during a pause inside an idle
+flit.
 With four 16-byte slots offered every cycle, ``phy_ready`` high, no SKP
 word and prompt Acks, every payload flit in steady state carries 14 slots,
 so only the split position is idle and 3.5 slots leave a cycle.
@@ -598,6 +608,7 @@ The SKP word holds every upstream stage for its cycle, as a drop of
 the lanes keeps it there.
 After a write to SKP_INTERVAL, the first SKP word can come after any number
 of flits from 1 to the new interval, and from then on the spacing is exact.
+A SKP word already due when SKP_INTERVAL is written is still sent.
 
 
 Replay
@@ -614,6 +625,9 @@ STATUS.
 The window is the set of flits that are fully written (all four beats) and
 not yet freed, from the oldest to the newest in sequence order modulo 1024.
 A flit that is numbered but not yet fully written is not in the window.
+An Ack or Nak is judged against the window of the cycle that ends at the
+edge at which it acts, so a flit whose beat 3 is written at that edge is
+not yet in it.
 A sequence number N is in the window if it lies between the oldest and the
 newest, both included.
 The number after the window is the one that follows the newest flit in the
@@ -658,8 +672,10 @@ Exactly one empty word (``lane_valid`` and ``lane_skp`` both 0) stands on
 the lanes before the first replayed beat, because the first read takes one
 cycle more than the held live beat would have.
 After the last replayed flit the held live flits follow with no empty word.
-``slot_ready`` is 0 from the acceptance of the Nak until the replay ends,
-and new flits wait until then.
+``slot_ready`` is set to 0 from the second edge after the edge that samples
+the Nak until the edge that loads the last replayed beat, so a group can
+still be accepted at that second edge.
+New flits wait until the replay ends.
 
 A drop of ``phy_ready`` or a SKP word during a replay holds the replay as it
 holds the live pipeline.
@@ -671,8 +687,8 @@ Requests during a replay
 An Ack during a replay frees entries as usual, and the replay still sends
 every flit that it set out to send.
 A Nak in the window during a replay frees the entries before N and restarts
-the replay from N at the next flit boundary of the replay stream, so the
-flit being replayed is finished first.
+the replay from N at the next flit boundary of the replay stream, with no
+empty word, so the flit being replayed is finished first.
 The end of the replay stays where it was fixed at the start.
 A Nak of the number after the window during a replay frees entries as an
 Ack of N - 1 would, and the replay still sends every flit that it set out
@@ -909,6 +925,9 @@ Where requests meet
        boundary of the replay stream, with the same end. A Nak of the
        number after the window frees the window, and the replay goes on
        unchanged. Any other is ignored and counted.
+   * - Nak in the window at the edge that loads the last replayed beat
+     - The replay runs again from N to the same end after exactly one empty
+       word, and is counted in EVENTS.replays.
    * - Ack during a replay
      - Frees entries. The replay still sends every flit it set out to
        send.
@@ -1209,6 +1228,9 @@ Latency and throughput
 The queue and ``slot_ready`` absorb groups of four that arrive faster than
 a flit carries them.
 The latency bound holds with any number of free entries, because
-``slot_ready`` needs two (R in ECO 2) and so no accepted slot waits for an
-idle flit.
-It does not hold across a pause, a SKP word or a replay.
+``slot_ready`` needs two (R in ECO 2), so a slot accepted at an edge that
+builds beat 0 never waits for an idle flit.
+A group accepted at the end of a pause inside an idle flit waits for that
+flit's remaining beats, which gives the worst case of 9.
+It does not hold across a pause, a SKP word or a replay after the
+acceptance.

@@ -73,7 +73,7 @@ In every cycle in which the live pipeline advances it builds the next beat
 of the flit stream from whatever slots are waiting, so a slot never waits
 for a flit to fill and the latency does not depend on the load.
 The table counts clock edges for a slot that lands in position 0, which is
-the worst place, with no pause, SKP word or replay.
+the worst place in a flit, with no pause, SKP word or replay.
 
 .. list-table::
    :header-rows: 1
@@ -103,20 +103,28 @@ the worst place, with no pause, SKP word or replay.
 
 A slot placed in beat b at edge 1 reaches the lanes at edge 7 - b.
 A slot that finds no free position in the next beat waits one beat, which
-gives edge 8 at worst, and the specification allows 9.
-A slot never waits for an idle flit to pass, because ``slot_ready`` needs
-two free entries and an empty flit is numbered while two are free, so the
-flit whose beat 0 is built at an edge that accepts a slot is always a
-payload flit.
+gives edge 8.
+A slot accepted at an edge that builds beat 0 never waits for an idle flit,
+because ``slot_ready`` needs two free entries and an empty flit is numbered
+while two are free, so the flit whose beat 0 is built at that edge is
+always a payload flit.
 With ``slot_ready`` needing only one free entry, a slot accepted at the edge
-that builds beat 0 of an idle flit waits for the next flit and reaches the
-lanes at edge 10.
+that builds beat 0 of an idle flit would wait for the next flit and reach
+the lanes at edge 10.
 Both rules read the free count of the cycle that the edge ends.
-Read after the edge, as the slot count is, an Ack at the edge that builds
-an idle beat 0 would raise ``slot_ready`` at once, and the slot accepted
-next would reach the lanes at edge 9, which uses up the spare edge.
-The spare edge is kept for a retiming stage on the west-to-east buses if
-placement calls for one.
+
+The worst case comes after a pause inside an idle flit.
+The idle flit's beat 0 is built with fewer than two entries free and no
+slot waiting, and ``phy_ready`` drops right after that edge.
+An Ack during the pause frees entries, so ``slot_ready`` is set to 1 while
+the pipeline is held.
+When ``phy_ready`` returns, a group is accepted at the first edge at which
+the pipeline advances again (edge 0), which builds the idle flit's beat 1.
+The group waits for idle beats 2 and 3 (edges 1 and 2), its flit's beat 0
+is built at edge 3, and its last beat is loaded into the lane register at
+edge 9, the specification's bound.
+No edge is spare, so the west-to-east buses have no room for a retiming
+stage, which would give 10.
 
 
 Flow control
@@ -145,9 +153,8 @@ read path ``lane_advance | core_rst`` and that of the lane register
 ``phy_ready_q | core_rst``.
 The enables spread over the full width of the block, from the east edge to
 the packer about 250 um away.
-The registered ready is therefore duplicated, one copy for each of about
-eight regions, and the copies are kept apart in synthesis so that each
-drives a few dozen enables and not thousands of flop pins.
+One ``phy_ready_q`` register drives every enable, through the buffers
+that the flow puts on its net, and no flow step copies the register.
 
 The synchronized core reset is ORed into every clock-gate enable.
 The stage flops reset synchronously, so without it a reset taken while
@@ -509,8 +516,9 @@ which are the block's supply pins.
 Power and IR drop
 =================
 
-Each pair's macro clock is gated by its access, and at most one pair is
-accessed in a cycle (a live write or a replay read, never both).
+Each pair's macro clock is gated by its access, outside a core reset, which
+opens every gate, and at most one pair is accessed in a cycle (a live write
+or a replay read, never both).
 The IR analysis therefore takes two accessed macros and eight idle ones.
 
 .. list-table::

@@ -21,7 +21,7 @@ Each column holds the sign-off figures of one revision, from the run in its head
 | Slew and capacitance | 320 ps, Liberty limits | 0 over, worst slew 302.5 ps | pass | pass | pass |
 | Equivalence and gate simulation | pass | pass (4,540 registers) | pass | pass | pass |
 | Throughput | at most 4.0 cycles a flit | 4.000 | 4.000 | 4.000 | 4.000 |
-| Latency, slot input to last lane beat | at most 9 cycles | 8 | 8 | 8 | 8 |
+| Latency, slot input to last lane beat | at most 9 cycles | 8 largest on the workload, 9 worst case | 8 largest on the workload, 9 worst case | 8 largest on the workload, 9 worst case | 8 largest on the workload, 9 worst case |
 | Size | at most 62,000 synthesized cells | 30,957 (36,815 placed) | 30,992 | 30,912 (36,290 placed) | 30,917 (36,290 placed) |
 | Change to the frozen design | ECO: at most 300 cells added or moved, footprint, macros, clock tree, grid kept | | ECO 1: 2 added, 1 removed, 16 swapped to SLVT. ECO 2: 44 added, 17 removed. Frozen parts kept | outline, pins and pin order equal to the base's | metal only: no cell added, removed, moved or resized; one spare flop renamed; 16 nets rerouted on M2 to M6; base layers, clock tree, frame, M8 and M9 kept |
 | Spare cells | 8 flops and a few dozen gates in each of two places | 2 x (8 flops + 32 gates), within 5.7 and 2.5 um | 4 MODE spare flops hold N, 12 remain | 2 x (8 flops + 32 gates), within 5.7 and 5.6 um (run B6) | 1 mode spare flop and 4 mode spare gates hold the flag, 15 flops and 60 gates remain |
@@ -99,6 +99,7 @@ It runs sign-off's function checks with coverage and mutants, the syntheses, the
 - B1's patch routes each touched net again whole, so a 12-pin copy of the core reset has new wires along its whole length.
 - B1's taps were found by random simulation, which accepted one wrong net that only the step netlist's proof rejected.
 - Stepping B built on the current machine differs from run B7's final database by checksum, in bytes that no recorded figure, view or picture shows; where it first differs is not known, since run B7's stage checksums were not recorded.
+- Power and static drop in a held core reset, which opens every clock gate and clocks all ten macros (30.6 mW for the macros, Gurla-LLTX Integration Notes, Power), were not analysed.
 - Two detailed routes at once do not fit in 47 GiB: run `make signoff` serially, as it is written.
 
 ## Documents
